@@ -1,0 +1,394 @@
+..
+   ===========================================================================
+   specification.rst   Morondava-BF block specification
+   ===========================================================================
+
+=========================================
+Morondava-BF receive beamformer datasheet
+=========================================
+
+1. Design
+=========
+
+Morondava-BF is the per-element quadrature-sampling receive beamformer for
+256 transducer elements of the matrix-probe ASIC. Eight ADC lanes deliver one
+complex sample per element and carrier period. The block writes every sample
+into a per-lane sample buffer, delays each element by a whole number of
+carrier periods (the coarse delay) and by a phase rotation (the fine delay),
+adds each 4x4 subarray of 16 elements, and sends one rounded complex sum
+every second clock cycle.
+
+The block is a hard macro on IHP SG13G2 at 140 MHz, built in two levels. The
+tile ``bf_tile`` is hardened once and placed four times as ``u_tile0`` to
+``u_tile3`` from west to east. The top ``bf_top`` holds the four tiles, ten
+SRAM macros and the shared logic. Tile t serves lanes 2t and 2t+1.
+
+The parameter ``ELEMENTS`` gives the elements per tile. The values 64 and 48
+are allowed, and the value used is set in ``rtl/bf_pkg.sv``. The derived sizes
+are given in the following table.
+
+============================  ===================  ==========  ==========
+Quantity                      Symbol               64          48
+============================  ===================  ==========  ==========
+Elements per tile             ``ELEMENTS``         64          48
+Slots per lane                S = ELEMENTS/2       32          24
+Subarrays per tile            ELEMENTS/16          4           3
+Elements per block            8 S                  256         192
+Carrier frequency             140 MHz / S          4.375 MHz   5.833 MHz
+============================  ===================  ==========  ==========
+
+2. Clocks and resets
+====================
+
+2.1 Clocks
+----------
+
+Both clocks come from the chip's clock generator. ``reg_clk`` is divided from
+the same source as ``clk``, with rising edges aligned, so every path between
+the two clocks is an ordinary synchronous path. Every ``reg_clk`` rising edge
+is also a ``clk`` rising edge.
+
+=========  =============  ===========  ================================
+Clock      Frequency      Period       Use
+=========  =============  ===========  ================================
+clk        140 MHz        7.1428 ns    samples, datapath, tables
+reg_clk    70 MHz         14.2856 ns   AXI4-Lite register bus
+shift      25 MHz         40 ns        scan shift on both clock ports
+=========  =============  ===========  ================================
+
+2.2 Resets
+----------
+
+``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk`` domain.
+Both are active low. Each passes a two-stage synchronizer of its own clock
+(``bf_reset_sync``), whose output asserts and releases on an edge of that
+clock. Both clocks must run while either reset is asserted. In test mode
+(``test_mode`` = 1) the synchronizers are bypassed and the reset pins act
+directly.
+
+Each reset must be held low for at least the number of its own clock edges
+given below. The lengths cover the synchronizer, the reset registers that
+carry the ``clk`` reset to the tiles, and the sampling of the ``clk`` reset by
+the register bus, which sees every second ``clk`` edge.
+
+===========  ===========================  =================================
+Reset        Minimum length               Clears
+===========  ===========================  =================================
+rst_n        8 ``clk`` rising edges       frame counters, line state,
+                                          feeds, tile pipelines, collector,
+                                          table ports
+reg_rst_n    4 ``reg_clk`` rising edges   control and zone registers, AXI
+                                          channel state
+===========  ===========================  =================================
+
+The ``clk`` reset reaches the four tiles through two registers on every path,
+so all tiles leave reset on the same edge. Neither reset changes SRAM
+contents.
+
+A reset of one domain alone has the following effects.
+
+* ``rst_n`` alone stops all output sums in flight, and no line is acquired
+  until the next line start that finds acquisition enabled (section 4.4). The
+  registers of the bus keep their values. An AXI4-Lite access that was
+  accepted and not yet answered is answered with SLVERR (section 7.5).
+* ``reg_rst_n`` alone clears ``CTRL.ACQ_EN``. The ``clk`` domain therefore
+  stops acquisition within two ``clk`` cycles of the internal reset, and
+  sums already fed to the tiles still leave the block. A delay-table access
+  that the ``clk`` domain had taken before the reset completes in the table
+  as a whole. One that it had not taken is dropped as a whole.
+
+No AXI4-Lite transfer is accepted while either reset is asserted or its
+synchronizer has not yet released it (``doc/interface.rst``, section 4).
+
+3. Frames
+=========
+
+3.1 Samples and steps
+---------------------
+
+Lane L (0 to 7) carries the S element slots of its stream in a fixed order,
+one slot for each valid sample. A sample is valid in a port cycle in which
+``adc_valid`` is 1, and the block then takes ``adc_data`` of all eight lanes.
+Lane L is ``adc_data[16L+15:16L]``, with I in the upper byte and Q in the
+lower byte, both 8-bit two's complement.
+
+A step is the handling of one valid sample in every lane. The frame counters
+give each step a slot s (0 to S-1), a period n counted from the line start,
+and a write pointer w (0 to 7). At each step the slot increases by one. After
+slot S-1 the slot returns to 0, the period increases by one (saturating at
+65535) and the write pointer increases by one modulo 8. Port cycles without a
+valid sample leave the frame counters unchanged, so the samples of every lane
+keep their slots across any pattern of ``adc_valid``.
+
+3.2 Line start
+--------------
+
+A port cycle with ``tx_line_start`` = 1 requests a line start. The next valid
+sample, counting the sample of that same port cycle, is slot 0 of period 0 of
+the new line in every lane, and its write pointer is the previous step's plus
+one. The request is held for as long as ``adc_valid`` stays low, so a line
+start during a drop of sample valid takes effect at the first valid sample
+after it. Several requests before one valid sample count as one.
+
+The last valid sample of a line and the first valid sample of the next line
+must be separated by at least 13 port cycles with ``adc_valid`` = 0. This
+equals D + 6 (section 6) and keeps the previous line's last buffer reads
+ahead of the new line's writes, which restart at slot 0. With a shorter gap,
+the sums of the previous line that contain any of its last 13 samples are
+undefined. The new line is not affected.
+
+3.3 Acquisition
+---------------
+
+Acquisition is enabled by ``CTRL.ACQ_EN``. The ``clk`` domain takes the
+enable into one register, the acquisition enable at the table port, which
+decides both the delay-table accesses and the line state. A line is acquired
+when its line start takes effect while that enable is 1. Only the steps of an
+acquired line are fed to the tiles, and only acquired lines produce sums.
+
+A line stops being acquired in the first cycle in which the enable at the
+table port is 0, or at a ``clk`` reset. Its later steps are not fed, and it
+stays unacquired until the next line start that finds acquisition enabled.
+Sums whose last element was fed before the stop still leave the block. A
+subarray whose steps were cut short produces no sum.
+
+Frame counters and buffer writes run at every step, whether a line is
+acquired or not.
+
+4. Delay model
+==============
+
+4.1 Delay tables
+----------------
+
+Two single-port SRAMs of 256 words of 64 bits hold the delay tables. Table 0
+holds lanes 0 to 3 and table 1 lanes 4 to 7. The word at index
+{entry[2:0], slot[4:0]} holds lane L of its table in bits
+[16(L mod 4)+15 : 16(L mod 4)]. Entry 0 is the element's start delay, an
+unsigned 16-bit value. Entries 1 to 7 are the element's increments for focal
+zones 1 to 7, each a signed 16-bit value.
+
+4.2 Focal zones
+---------------
+
+The zone of period n (n of at least 1) is
+
+   zone(n) = 1 + (number of z in 2..7 for which n >= ZONE_START[z])
+
+where ``ZONE_START[z]`` are the six zone registers (``doc/interface.rst``,
+section 3). With increasing zone starts, zone z covers the periods from
+ZONE_START[z] up to the next start. Period 0 uses entry 0.
+
+4.3 Delay accumulator
+---------------------
+
+Each element has a 20-bit unsigned accumulator a, taken modulo 2^20. Bits 19
+to 17 are the coarse delay in periods and bits 16 to 0 the fraction of a
+period.
+
+* In period 0 of an acquired line, a = start delay x 16, so the start delay
+  loads bits 19 to 4.
+* In period n of at least 1, a = (a + increment of zone(n)) mod 2^20, with the
+  increment sign-extended to 20 bits and added at bit 0.
+
+The coarse delay is d = a[19:17] and the phase is p = a[16:9]. The value of
+the accumulator after the update of period n is the one used in period n.
+
+4.4 Sample selection
+--------------------
+
+The sample used for element (lane L, slot s) in period n is the sample of the
+same lane and slot from period n - d of the same line. If n - d is negative,
+both I and Q are taken as zero. Samples from before the line start are never
+used, so no sum depends on SRAM contents from power-up or from an earlier
+line.
+
+5. Arithmetic
+=============
+
+5.1 Cosine and sine
+-------------------
+
+A quarter-wave table of 65 entries gives Q[i] = round(511 sin(pi i / 128))
+for i = 0 to 64. With the phase p split into the quadrant k = p[7:6] and the
+remainder r = p[5:0], the 10-bit signed cosine c and sine s of the angle
+2 pi p / 256 are given in the following table.
+
+=========  =============  =============
+Quadrant   c              s
+=========  =============  =============
+0          Q[64 - r]      Q[r]
+1          -Q[r]          Q[64 - r]
+2          -Q[64 - r]     -Q[r]
+3          Q[r]           -Q[64 - r]
+=========  =============  =============
+
+5.2 Rotation
+------------
+
+Each sample (I, Q) is rotated forward by the phase:
+
+   I' = I c - Q s
+
+   Q' = I s + Q c
+
+The direction follows from the sampling. Q is sampled a quarter period after
+I, so a wave that arrives a quarter period late gives (0, 1) where the
+reference element gives (1, 0). Delaying the early element by a quarter
+period (p = 64) must turn its (1, 0) into (0, 1), which is a rotation by
++90 degrees. The conjugate rotation would cancel such echoes instead of
+adding them.
+
+5.3 Subarray sum and output scaling
+-----------------------------------
+
+Subarray j (0 to ELEMENTS/16 - 1) of tile t is slots 8j to 8j+7 of lanes 2t
+and 2t+1, 16 elements. Its sums of I' and Q' over the 16 elements are exact
+22-bit signed values. Each is scaled and rounded half up,
+
+   y = floor((sum + 8) / 16)
+
+and saturated to the 16-bit range -32768 to 32767. A coherent full-scale
+subarray (all I = 127 at p = 0) gives 64,897 before saturation, so the
+saturation is reachable, while one full-scale element gives 4,056.
+
+6. Pipeline and latency
+=======================
+
+6.1 Schedule
+------------
+
+All stages after the buffer write run a fixed number of clock cycles behind
+it, through free-running registers with a valid bit, so sample valid only
+holds state (frame counters, accumulators, subarray sums, buffer writes).
+The following table counts rising edges of ``clk`` from the end of the port
+cycle in which a valid sample is presented (edge 1).
+
+======  ===============================================================
+Edge    Stage
+======  ===============================================================
+1       port registers of ``adc_data``, ``adc_valid``, ``tx_line_start``
+2       frame registers (step, slot, period, write pointer, line state)
+3       buffer write (port A) and delay-table read
+4       table read data captured at the table pins
+5       feed transport register
+6+2t    tile t feed input register
+7+2t    delay accumulator update
+8+2t    tile read-address output register
+9+2t    buffer read-address register at the SRAM pins
+10+2t   buffer read (port B)
+11+2t   read data captured at the SRAM pins
+12+2t   tile sample input register
+13+2t   products (four per lane)
+14+2t   rotated I and Q
+15+2t   subarray accumulator
+16+2t   rounding, saturation, tile output register
+17+2t   sum transport register at the top
+18+2t   collector output register on ``out_*``
+======  ===============================================================
+
+The depth from the buffer write to the tile-0 buffer read is D = 7 cycles.
+Tile t reads D + 2t cycles after the write, at least one cycle after it and,
+with D + 6 = 13 below S, before the same word is written again. The feed to
+tile t passes 2t extra registers, and every tile's read-address and sum paths
+have the same number of registers.
+
+6.2 Output timing
+-----------------
+
+The sum of subarray j of tile t is presented on ``out_*`` in port cycle
+c + 18 + 2t, where c is the port cycle of the valid sample in slot 8j+7. The
+latency from the buffer read of the subarray's last element to the output is
+8 cycles, within the required 13. The four tiles finish a group 0, 2, 4 and 6
+cycles apart, and groups are at least 8 cycles apart, so at most one sum is
+presented in any cycle. Sums leave in the order of period, then subarray,
+then tile.
+
+A line drains within D + 14 = 21 cycles of its last valid sample, whatever
+``adc_valid`` does afterwards.
+
+6.3 Throughput
+--------------
+
+With ``adc_valid`` held at 1, the block presents 4 x ELEMENTS/16 sums every S
+cycles, one sum every 2 cycles.
+
+7. Memories
+===========
+
+7.1 Sample buffers
+------------------
+
+Each lane has one two-port SRAM of 256 words of 16 bits
+(``RM_IHPSG13_2P_256x16_c2_bm_bist`` behind ``bf_sram_2p256x16``). Port A
+writes sample {I, Q} of slot s at address {s[4:0], w[2:0]}. Port B reads
+address {s[4:0], (w - d) mod 8} for the element's coarse delay d. The ports
+have no collision logic, and the schedule of section 6 keeps every read at
+least one cycle away from a write of the same word.
+
+7.2 Delay tables
+----------------
+
+The two single-port SRAMs of 256 words of 64 bits
+(``RM_IHPSG13_1P_256x64_c2_bm_bist`` behind ``bf_sram_1p256x64``) are read at
+edge 3 of every step of an acquired line, at index {entry, s}, with entry 0
+in period 0 and zone(n) after it. While the acquisition enable at the table
+port is 0, the register bus can read and write them. A write stage beside
+each table expands the bus's 32-bit word and byte strobes to the SRAM's data
+and bit-mask pins, so partial writes need no read-modify-write.
+
+Every SRAM has ``A_DLY`` and ``B_DLY`` tied high and its BIST inputs tied
+inactive. Read data, which arrives 5.1 to 5.3 ns after the clock at the slow
+corner, is captured by a register at the SRAM pins.
+
+8. Tile interface
+=================
+
+The tile is hardened on its own, so its ports are fixed here. All tile inputs
+come from registers at the top and all tile outputs leave from registers in
+the tile. Lane a is lane 2t and lane b is lane 2t+1.
+
+=====================  =====  =====  =========================================
+Port                   Dir    Bits   Meaning
+=====================  =====  =====  =========================================
+clk                    in     1      core clock
+rst_n                  in     1      ``clk`` reset, active low, from the top's
+                                     reset registers
+feed_step              in     1      a step of an acquired line
+feed_first             in     1      the step is in period 0
+feed_slot              in     5      slot s
+feed_wptr              in     3      write pointer w
+feed_hist              in     3      min(n, 7)
+feed_inc_a             in     16     table value of lane a (start delay in
+                                     period 0, else the zone's increment)
+feed_inc_b             in     16     the same for lane b
+smp_a, smp_b           in     16     captured buffer read data {I, Q}
+rd_en_a, rd_en_b       out    1      buffer read enable
+rd_addr_a, rd_addr_b   out    8      buffer read address {s, (w - d) mod 8}
+sum_valid              out    1      a subarray sum is presented
+sum_iq                 out    32     {I, Q} of the sum, 16 bits each
+sum_sub                out    2      subarray number j
+test_mode              in     1      test mode, opens the clock gates
+scan_en                in     1      scan shift enable
+scan_in                in     4      scan chain inputs
+scan_out               out    4      scan chain outputs
+=====================  =====  =====  =========================================
+
+The feed word is sampled at edge 6+2t of section 6 and the sample inputs at
+edge 12+2t. The tile outputs the read address at edge 8+2t and the sum at
+edge 16+2t. ``feed_step`` = 0 marks a bubble, and the tile then holds its
+accumulators and subarray sum. The tile decides by itself from d and
+``feed_hist`` whether a sample is to be taken as zero (section 4.4).
+
+Each element's accumulator is a 20-bit register behind a clock gate of its
+own, which is enabled only in the cycle of that element's update. The
+enable comes from a register, so the gate takes it at the edge that follows.
+
+9. Test
+=======
+
+Scan is full scan with mux-D flip-flops. ``test_mode`` bypasses the reset
+synchronizers and opens every clock gate, and ``scan_en`` selects shift.
+Chains stay within one clock domain and hold at most about 600 flip-flops
+each, which loads in 24 us at 25 MHz. The tile has four chains and the top
+routes them to its own scan ports beside its own chains.
