@@ -135,7 +135,8 @@ must be separated by at least 13 port cycles with ``adc_valid`` = 0. This
 equals D + 6 (section 6) and keeps the previous line's last buffer reads
 ahead of the new line's writes, which restart at slot 0. With a shorter gap,
 the sums of the previous line that contain any of its last 13 samples are
-undefined. The new line is not affected.
+undefined. The new line is not affected. A subarray whose slot 8j+7 is not
+reached before the next line start takes effect produces no sum.
 
 3.3 Acquisition
 ---------------
@@ -166,7 +167,8 @@ holds lanes 0 to 3 and table 1 lanes 4 to 7. The word at index
 {entry[2:0], slot[4:0]} holds lane L of its table in bits
 [16(L mod 4)+15 : 16(L mod 4)]. Entry 0 is the element's start delay, an
 unsigned 16-bit value. Entries 1 to 7 are the element's increments for focal
-zones 1 to 7, each a signed 16-bit value.
+zones 1 to 7, each a signed 16-bit value. With ``ELEMENTS`` = 48, words with
+slot 24 or above are never read.
 
 4.2 Focal zones
 ---------------
@@ -177,7 +179,9 @@ The zone of period n (n of at least 1) is
 
 where ``ZONE_START[z]`` are the six zone registers (``doc/interface.rst``,
 section 3). With increasing zone starts, zone z covers the periods from
-ZONE_START[z] up to the next start. Period 0 uses entry 0.
+ZONE_START[z] up to the next start. The formula holds for any values of the
+zone starts, in any order. A zone start of 0xFFFF is reached in period 65535,
+where the period count saturates. Period 0 uses entry 0.
 
 4.3 Delay accumulator
 ---------------------
@@ -197,11 +201,11 @@ the accumulator after the update of period n is the one used in period n.
 4.4 Sample selection
 --------------------
 
-The sample used for element (lane L, slot s) in period n is the sample of the
-same lane and slot from period n - d of the same line. If n - d is negative,
-both I and Q are taken as zero. Samples from before the line start are never
-used, so no sum depends on SRAM contents from power-up or from an earlier
-line.
+The sample used for element (lane L, slot s) in period n is the one of the
+same lane and slot written d periods earlier, at buffer address
+{s, (w - d) mod 8}. If d is greater than min(n, 7), both I and Q are taken as
+zero. Samples from before the line start are therefore never used, so no sum
+depends on SRAM contents from power-up or from an earlier line.
 
 5. Arithmetic
 =============
