@@ -382,7 +382,16 @@ The feed word is sampled at edge 6+2t of section 6 and the sample inputs at
 edge 12+2t. The tile outputs the read address at edge 8+2t and the sum at
 edge 16+2t. ``feed_step`` = 0 marks a bubble, and the tile then holds its
 accumulators and subarray sum. The tile decides by itself from d and
-``feed_hist`` whether a sample is to be taken as zero (section 4.4).
+``feed_hist`` whether a sample is to be taken as zero (section 4.4), so
+``rd_en_a`` and ``rd_en_b`` follow ``feed_step`` of the same feed word even
+for such elements. ``sum_iq`` and ``sum_sub`` are defined only in cycles with
+``sum_valid`` = 1, and ``rd_addr_a`` and ``rd_addr_b`` only with the read
+enable at 1. The rotated values fit 18 bits, since the sum of the magnitudes
+of c and s is at most 722.
+
+Each path through a tile port is shared between the top, which has a fifth
+of the period for its register and wire, and the tile, which may place about
+1 ns of logic between an input and its first register.
 
 Each element's accumulator is a 20-bit register behind a clock gate of its
 own, which is enabled only in the cycle of that element's update. The
