@@ -161,7 +161,7 @@ following table.
 ====================================================  ==========================================
 Case                                                  Outcome
 ====================================================  ==========================================
-write and read valid in the same cycle, any addresses the write is accepted first and completes
+write and read both valid when the slave chooses      the write is accepted first and completes
                                                       before the read is accepted, so a read of
                                                       the same address returns the new value
 CTRL write and a table access                         the order of acceptance; an access after
@@ -187,11 +187,14 @@ specification), after which the tables can be accessed again.
 5. Resets and the bus
 =====================
 
-No access is accepted while ``reg_rst_n`` or ``rst_n`` is low, or while
-either synchronizer has not yet released its domain. ``s_axi_awready``,
-``s_axi_wready`` and ``s_axi_arready`` are then 0 and ``s_axi_bvalid`` and
+No access is accepted after the second ``reg_clk`` edge that follows a fall
+of ``reg_rst_n`` or ``rst_n``, for as long as the reset stays low, or before
+both synchronizers have released their domains. ``s_axi_awready``,
+``s_axi_wready`` and ``s_axi_arready`` are then 0, and ``s_axi_bvalid`` and
 ``s_axi_rvalid`` are 0 from the ``reg_clk`` edge that starts the internal
-``reg_clk`` reset.
+``reg_clk`` reset. An access accepted at one of the two edges after the fall
+is dropped by ``reg_rst_n``. Under ``rst_n`` a register access completes as
+usual and a table access ends with SLVERR.
 
 An access presented in the first ``reg_clk`` cycle after the later of the
 two reset releases, and held as AXI4-Lite requires, is accepted within 8

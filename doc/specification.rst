@@ -63,8 +63,10 @@ shift      25 MHz         40 ns        scan shift on both clock ports
 Both are active low. Each passes a two-stage synchronizer of its own clock
 (``bf_reset_sync``), whose output asserts and releases on an edge of that
 clock. Both clocks must run while either reset is asserted. In test mode
-(``test_mode`` = 1) the synchronizers are bypassed and the reset pins act
-directly.
+(``test_mode`` = 1) the synchronizers and the tile reset registers are
+bypassed and the reset pins act directly. After reset the frame counters hold
+slot 0, write pointer 0 and period 0, which cannot be seen at the ports
+because the first line start sets them.
 
 Each reset must be held low for at least the number of its own clock edges
 given below. The lengths cover the synchronizer, the reset registers that

@@ -1,0 +1,33 @@
+# ============================================================================
+# bf_tile.toml   Sign-off configuration of the tile
+# ============================================================================
+
+include = "signoff/bf_tile.limits.toml"
+design  = "designs/bf_tile.json"
+
+[files]
+synth = "build/flow/bf_tile/results/ihp-sg13g2/bf_tile/base/1_synth.v"
+odb   = "build/flow/bf_tile/results/ihp-sg13g2/bf_tile/base/6_final.odb"
+gds   = "build/flow/bf_tile/results/ihp-sg13g2/bf_tile/base/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["flow/bf_tile/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/bf_tile/shift.sdc"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and stitched by the flow after synthesis"

@@ -1,0 +1,54 @@
+# ============================================================================
+# bf_top.toml   Sign-off configuration of the top
+# ============================================================================
+
+include = "signoff/bf_top.limits.toml"
+design  = "designs/bf_top.json"
+patience = 4
+
+# reg_clk is divided from the source of clk outside the block, rising edges aligned
+related_clocks = [["clk", "reg_clk"]]
+
+[files]
+synth = "build/flow/bf_top/results/ihp-sg13g2/bf_top/base/1_synth.v"
+odb   = "build/flow/bf_top/results/ihp-sg13g2/bf_top/base/6_final.odb"
+gds   = "build/flow/bf_top/results/ihp-sg13g2/bf_top/base/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["flow/bf_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/bf_top/shift.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "bf_tile"
+lef  = "build/flow/bf_tile/views/bf_tile.lef"
+gds  = "build/flow/bf_tile/results/ihp-sg13g2/bf_tile/base/6_final.gds"
+lib  = { slow = "build/flow/bf_tile/views/bf_tile_slow.lib", typical = "build/flow/bf_tile/views/bf_tile_typ.lib", fast = "build/flow/bf_tile/views/bf_tile_fast.lib" }
+report = "build/signoff/bf_tile/report.json"
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and stitched by the flow after synthesis"
