@@ -6,7 +6,7 @@ include = "signoff/bf_tile.limits.toml"
 design  = "designs/bf_tile.json"
 
 [files]
-synth = "build/flow/bf_tile/results/ihp-sg13g2/bf_tile/base/1_synth.v"
+synth = "build/flow/bf_tile/results/ihp-sg13g2/bf_tile/base/1_2_yosys.v"
 odb   = "build/flow/bf_tile/results/ihp-sg13g2/bf_tile/base/6_final.odb"
 gds   = "build/flow/bf_tile/results/ihp-sg13g2/bf_tile/base/6_final.gds"
 

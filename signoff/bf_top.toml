@@ -10,7 +10,7 @@ patience = 4
 related_clocks = [["clk", "reg_clk"]]
 
 [files]
-synth = "build/flow/bf_top/results/ihp-sg13g2/bf_top/base/1_synth.v"
+synth = "build/flow/bf_top/results/ihp-sg13g2/bf_top/base/1_2_yosys.v"
 odb   = "build/flow/bf_top/results/ihp-sg13g2/bf_top/base/6_final.odb"
 gds   = "build/flow/bf_top/results/ihp-sg13g2/bf_top/base/6_final.gds"
 
