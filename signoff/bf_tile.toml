@@ -23,6 +23,19 @@ name = "shift"
 sdc  = ["flow/bf_tile/shift.sdc"]
 
 # ============================================================================
+# Port budgets
+# ============================================================================
+
+# Every tile port faces a register at the top beside the tile edge, which
+# takes a fifth of the period for its clock-to-output and wire.
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 1.429]
+output_ns = [0.0, 1.429]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+# ============================================================================
 # Scan
 # ============================================================================
 

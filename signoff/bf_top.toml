@@ -44,6 +44,28 @@ lib  = { slow = "build/flow/bf_tile/views/bf_tile_slow.lib", typical = "build/fl
 report = "build/signoff/bf_tile/report.json"
 
 # ============================================================================
+# Port budgets beyond the specification's
+# ============================================================================
+
+# Test, scan and reset pins in the functional mode, half the period
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 3.571]
+output_ns = [0.0, 3.571]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+# Every pin in the shift mode, a quarter of the 40 ns shift period
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+driver    = "sg13g2_buf_2"
+load_ff   = 20
+
+# ============================================================================
 # Scan
 # ============================================================================
 
