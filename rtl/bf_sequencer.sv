@@ -65,14 +65,15 @@ module bf_sequencer
   // Zone of the next period
   // ==========================================================================
 
-  // The zone is found one period ahead, so the compare against the zone
-  // registers has a whole cycle and never follows the period increment.
-  logic [15:0] period;
+  // The zone is found one period ahead from a register that holds the next
+  // period, so the compare against the zone registers has a whole cycle and
+  // never follows the period increment.
   logic [15:0] period_next;
+  logic [15:0] period_after;
   logic [2:0]  zone_count;
   logic [2:0]  zone_next;
 
-  assign period_next = (period == 16'hFFFF) ? period : period + 16'd1;
+  assign period_after = (period_next == 16'hFFFF) ? period_next : period_next + 16'd1;
 
   always_comb begin
     zone_count = 3'd1;
@@ -96,32 +97,32 @@ module bf_sequencer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      step      <= 1'b0;
-      slot      <= '0;
-      pointer   <= '0;
-      period    <= '0;
-      first     <= 1'b1;
-      history   <= '0;
-      entry     <= '0;
-      zone_next <= 3'd1;
+      step        <= 1'b0;
+      slot        <= '0;
+      pointer     <= '0;
+      period_next <= 16'd1;
+      first       <= 1'b1;
+      history     <= '0;
+      entry       <= '0;
+      zone_next   <= 3'd1;
     end else begin
-      step      <= step_valid;
-      zone_next <= zone_count;
+      step        <= step_valid;
+      zone_next   <= zone_count;
       if (step_valid) begin
         if (start_now) begin
-          slot    <= '0;
-          pointer <= pointer + 3'd1;
-          period  <= '0;
-          first   <= 1'b1;
-          history <= '0;
-          entry   <= '0;
+          slot        <= '0;
+          pointer     <= pointer + 3'd1;
+          period_next <= 16'd1;
+          first       <= 1'b1;
+          history     <= '0;
+          entry       <= '0;
         end else if (slot == LAST_SLOT) begin
-          slot    <= '0;
-          pointer <= pointer + 3'd1;
-          period  <= period_next;
-          first   <= 1'b0;
-          history <= (history == 3'd7) ? history : history + 3'd1;
-          entry   <= zone_next;
+          slot        <= '0;
+          pointer     <= pointer + 3'd1;
+          period_next <= period_after;
+          first       <= 1'b0;
+          history     <= (history == 3'd7) ? history : history + 3'd1;
+          entry       <= zone_next;
         end else begin
           slot <= slot + 5'd1;
         end
