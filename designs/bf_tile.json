@@ -56,13 +56,13 @@
     "instance": "dut.u_tile0",
     "plusargs": [
       "+test=workload",
-      "+test=drops +seed=1",
+      "+test=drops +seed=7",
       "+test=linestart",
       "+test=acq",
       "+test=axi",
       "+test=rst_clk",
       "+test=rst_reg",
-      "+test=rst_both",
+      "+test=rst_both +seed=3",
       "+test=saturate",
       "+test=carrier"
     ]

@@ -146,7 +146,8 @@ One that finds it at 0 is performed and completes with OKAY.
 
 The slave handles one access at a time. A write is accepted when
 ``s_axi_awvalid`` and ``s_axi_wvalid`` are both 1, in a cycle with
-``s_axi_awready`` = ``s_axi_wready`` = 1, and a read when ``s_axi_arvalid``
+``s_axi_awready`` = ``s_axi_wready`` = 1 (the two readies are 1 only in a
+cycle in which both valids are 1), and a read when ``s_axi_arvalid``
 is 1 in a cycle with ``s_axi_arready`` = 1. The response stays valid until
 the master takes it, and no new access is accepted before then. Valid
 signals may rise in any order, and the slave waits for both halves of a
@@ -202,6 +203,6 @@ two reset releases, and held as AXI4-Lite requires, is accepted within 8
 
 A ``clk`` reset while an accepted access waits for the table port ends that
 access with SLVERR (read data zero) within 4 ``reg_clk`` cycles of the
-``rst_n`` pin falling. Whether the table was written is then undefined for
-that one access, and any late answer from the table port is discarded. A
+``rst_n`` pin falling. The addressed table word then holds either the old or
+the new value, and any late answer from the table port is discarded. A
 ``reg_rst_n`` reset drops the response of any access in progress.

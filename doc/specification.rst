@@ -158,6 +158,15 @@ subarray whose steps were cut short produces no sum.
 Frame counters and buffer writes run at every step, whether a line is
 acquired or not.
 
+A stop by a write of ``ACQ_EN`` = 0 or by ``reg_rst_n`` takes effect within a
+window. Steps whose samples are presented up to 3 cycles before the write is
+accepted (2 cycles before the ``reg_rst_n`` pin falls) are fed, steps
+presented 8 or more cycles after it (16 after the pin falls) are not, and
+steps between may be fed or not. Sums therefore form a prefix of the line's
+sums that ends at a whole subarray. A line start must come at least 16
+``clk`` cycles after ``rst_n`` rises to find acquisition as ``CTRL.ACQ_EN``
+gives it.
+
 4. Delay model
 ==============
 

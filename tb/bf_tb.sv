@@ -993,7 +993,7 @@ module bf_tb;
     endcase
   endfunction
 
-  // Expected read data, or -1 in bit 32 where the bench has no expectation
+  // Expected read data, with bit 32 set where the bench has no expectation
   function automatic logic [32:0] read_expectation(logic [12:0] address);
     int word;
     case (region(address))
@@ -1476,7 +1476,7 @@ module bf_tb;
     read_reg(probe_b);
     read_all_registers();
 
-    // enabled in mid-line: no sums stop_cycle the next line start
+    // enabled in mid-line: no sums until the next line start
     inst = line_inst;
     push_line(2 % lines);
     wait_sample(inst, 10);
@@ -1888,7 +1888,7 @@ module bf_tb;
 
     ignore_outputs = 1'b1;
     checking       = 1'b0;
-    stop_cycle          = cycle + cycles;
+    stop_cycle     = cycle + cycles;
     for (int burst = 0; burst < cycles / 16; burst++) begin
       port_t p;
       if (rand_range(0, 3) == 0) begin

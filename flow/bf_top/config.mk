@@ -1,0 +1,94 @@
+# ============================================================================
+# config.mk   ORFS settings of the top bf_top
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+BLOCK_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(BLOCK_DIR)/../..)
+
+export DESIGN_NAME     = bf_top
+export DESIGN_NICKNAME = bf_top
+export PLATFORM        = ihp-sg13g2
+
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/bf_pkg.sv \
+                       $(filter-out %/bf_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
+export SDC_FILE      = $(BLOCK_DIR)/func.sdc
+export PLATFORM_TCL  = $(BLOCK_DIR)/setup.tcl
+
+export CORNERS = slow fast
+
+# The kit bars sg13g2_slgcp_1, which bf_clock_gate instantiates.
+override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# Macros
+# The SRAM views stay in the PDK. The tile's views come from its own flow
+# (make views-bf_tile); TILE_VIEWS can point the top at another set.
+SRAM_DIR    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS       = RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+TILE_VIEWS ?= $(PROJECT_ROOT)/build/flow/bf_tile/views
+
+export ADDITIONAL_LEFS      = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lef/$(sram).lef) \
+                              $(TILE_VIEWS)/bf_tile.lef
+export ADDITIONAL_SLOW_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_slow_1p08V_125C.lib) \
+                              $(TILE_VIEWS)/bf_tile_slow.lib
+export ADDITIONAL_FAST_LIBS = $(foreach sram,$(SRAMS),$(SRAM_DIR)/lib/$(sram)_fast_1p32V_m55C.lib) \
+                              $(TILE_VIEWS)/bf_tile_fast.lib
+export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+export ADDITIONAL_GDS       = $(foreach sram,$(SRAMS),$(SRAM_DIR)/gds/$(sram).gds)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The tile is a black box from its Liberty view.
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA           = 1
+export LIB_FILES          = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                            $(ADDITIONAL_SLOW_LIBS)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Outline from the floorplan section of the specification: the tile row
+# (four tiles of 548.16 um, three 40 um channels, two margins) sets the
+# width, and the 2:1 rule the height, which exceeds the stack.
+export DIE_AREA  = 0 0 2380 1190
+export CORE_AREA = 4.80 3.78 2375.04 1186.02
+
+export MAKE_TRACKS        = $(PROJECT_ROOT)/flow/lib/tracks.tcl
+export FASTROUTE_TCL      = $(PROJECT_ROOT)/flow/lib/fastroute.tcl
+export MIN_ROUTING_LAYER  = Metal2
+export MAX_ROUTING_LAYER  = Metal5
+export IO_PLACER_V        = Metal2
+export IO_PLACER_H        = Metal3
+
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
+export PDN_TCL            = $(BLOCK_DIR)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# The top's cells fill about a fifth of the space that the macros leave, so
+# a low density keeps them near the pins and macros they serve.
+export PLACE_DENSITY   = 0.50
+export TNS_END_PERCENT = 100
+
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/supplies.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 binds the tree's leaves too.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
+export TOP_SDC                = $(BLOCK_DIR)/func.sdc
+export HOLD_SLACK_MARGIN      = 0.05

@@ -1,0 +1,230 @@
+# ============================================================================
+# floorplan.tcl   Scan flops, macros, pins and keep-outs of bf_top
+# ============================================================================
+
+# Scan flops
+# On this kit scan_replace fails once the grid exists, so it runs here.
+insert_scan scan_en
+
+# ============================================================================
+# Outline and strips
+# ============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+set die    [$block getDieArea]
+set width  [expr {double([$die dx]) / $dbu}]
+set height [expr {double([$die dy]) / $dbu}]
+
+# Least sizes of the floorplan section of the specification
+set pin_strip   60.0
+set south_strip 20.0
+set margin      20.0
+set channel     40.0
+
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    if {![llength $found]} {
+        error "floorplan: no instance of $master_name"
+    }
+    return $found
+}
+
+proc size_of {inst} {
+    set master [$inst getMaster]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [list [expr {double([$master getWidth]) / $dbu}] \
+                 [expr {double([$master getHeight]) / $dbu}]]
+}
+
+# Index of a generate copy in an instance's name, such as g_lane[3]
+proc copy_index {inst scope} {
+    if {![regexp "${scope}\\\\?\\\[(\\d+)\\\\?\\\]" [$inst getName] -> index]} {
+        error "floorplan: no $scope index in [$inst getName]"
+    }
+    return $index
+}
+
+# Positions on the site grid in x and the track grid in y
+proc on_grid {value pitch {direction nearest}} {
+    set steps [expr {$value / $pitch}]
+    switch -- $direction {
+        up      { set steps [expr {ceil($steps - 1e-6)}] }
+        down    { set steps [expr {floor($steps + 1e-6)}] }
+        default { set steps [expr {round($steps)}] }
+    }
+    return [expr {$steps * $pitch}]
+}
+
+proc place_at {inst x y orient} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    $inst setOrient $orient
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus FIRM
+}
+
+set tiles {}
+for {set tile 0} {$tile < 4} {incr tile} {
+    set inst [$block findInst u_tile$tile]
+    if {$inst eq "NULL"} {
+        error "floorplan: no instance u_tile$tile"
+    }
+    lappend tiles $inst
+}
+lassign [size_of [lindex $tiles 0]] tile_width tile_height
+
+set buffers [macros_of RM_IHPSG13_2P_256x16_c2_bm_bist]
+set tables  [macros_of RM_IHPSG13_1P_256x64_c2_bm_bist]
+lassign [size_of [lindex $buffers 0]] buffer_width buffer_height
+lassign [size_of [lindex $tables 0]] table_width table_height
+
+# Width: the tile pitch keeps every channel at most 40 um on the site grid,
+# and the row is centred.
+set tile_pitch [on_grid [expr {$tile_width + $channel}] 0.48 down]
+set row_width  [expr {3 * $tile_pitch + $tile_width}]
+set row_x      [on_grid [expr {($width - $row_width) / 2}] 0.48]
+if {$row_x < $margin || $width - $row_x - $row_width < $margin} {
+    error "floorplan: tile row of $row_width um leaves less than $margin um at an edge"
+}
+
+# Height: the spare height over the least stack goes to the strip between
+# tiles and tables, which carries the feeds, the sums, the table bus and
+# the clock trunk's branches.
+set stack [expr {3 * $pin_strip + 2 * $buffer_height + $tile_height \
+                 + $table_height + $south_strip}]
+set spare [expr {$height - $stack}]
+if {$spare < 0} {
+    error "floorplan: stack of $stack um exceeds the die height of $height um"
+}
+set table_strip [expr {$pin_strip + $spare}]
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+# Delay tables MX, pins north toward their tiles, centred under tiles 0 and
+# 1 and under tiles 2 and 3
+set table_y [on_grid $south_strip 0.42 up]
+foreach inst $tables {
+    set pair_x  [expr {$row_x + 2 * [copy_index $inst g_table] * $tile_pitch}]
+    set pair_w  [expr {$tile_pitch + $tile_width}]
+    set table_x [on_grid [expr {$pair_x + ($pair_w - $table_width) / 2}] 0.48]
+    place_at $inst $table_x $table_y MX
+}
+
+# Tiles R0, west to east
+set tile_y [on_grid [expr {$table_y + $table_height + $table_strip}] 0.42 down]
+for {set tile 0} {$tile < 4} {incr tile} {
+    place_at [lindex $tiles $tile] [expr {$row_x + $tile * $tile_pitch}] $tile_y R0
+}
+
+# Sample buffers over the west end of their tile, back to back: lane 2t+1
+# R0 with its pins south toward the tile, lane 2t MX with its pins north
+# toward the feeder strip
+set lower_y [on_grid [expr {$tile_y + $tile_height + $pin_strip}] 0.42 up]
+set upper_y [expr {$lower_y + $buffer_height}]
+foreach inst $buffers {
+    set lane [copy_index $inst g_lane]
+    set x [expr {$row_x + ($lane / 2) * $tile_pitch}]
+    if {$lane % 2} {
+        place_at $inst $x $lower_y R0
+    } else {
+        place_at $inst $x $upper_y MX
+    }
+}
+set feeder_strip [expr {$height - $upper_y - $buffer_height}]
+if {$feeder_strip < $pin_strip} {
+    error "floorplan: feeder strip of $feeder_strip um is below $pin_strip um"
+}
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+proc along {value length} {
+    return [expr {$value / $length}]
+}
+
+# ADC lanes over their buffer pair, lane 2t on the west half and lane 2t+1
+# on the east half; sample valid at the centre
+for {set lane 0} {$lane < 8} {incr lane} {
+    set west [expr {$row_x + ($lane / 2) * $tile_pitch + ($lane % 2) * $buffer_width / 2}]
+    set bits {}
+    for {set bit [expr {16 * $lane}]} {$bit < 16 * $lane + 16} {incr bit} {
+        lappend bits "adc_data\[$bit\]"
+    }
+    set_io_pin_constraint -group -order -pin_names $bits \
+        -region [format "top:%.2f-%.2f" [expr {$west + 10}] [expr {$west + $buffer_width / 2 - 10}]]
+}
+edge_pins top 0.49 0.51 adc_valid
+
+# Output stream and line start at the south centre, between the tables
+edge_pins bottom [along [expr {$width / 2 - 120}] $width] \
+    [along [expr {$width / 2 + 120}] $width] {out_valid out_tag* out_iq* tx_line_start}
+
+# Clocks and resets at the southwest corner
+edge_pins bottom [along 10 $width] [along 60 $width] {clk rst_n reg_clk reg_rst_n}
+
+# Register bus on the east edge beside its logic at the east end of the
+# south band, channels in the order of the bus
+edge_pins right [along 10 $height] [along [expr {$tile_y - 10}] $height] \
+    {s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*}
+
+# Test pins on the west edge in front of tile 0, whose chains start there
+edge_pins left [along $tile_y $height] [along [expr {$tile_y + $tile_height}] $height] \
+    {test_mode scan_en scan_in* scan_out*}
+
+# The pins stay placed, not fixed: the flow places them again within the
+# same regions after global placement, and that step fails when every pin
+# is fixed.
+place_pins -hor_layers Metal3 -ver_layers Metal2
+
+# ============================================================================
+# Keep-outs
+# ============================================================================
+
+# In front of every SRAM's pin edge the first 10 um stay free and the rest
+# of the strip is held to 40% density, so that the pins can be reached.
+proc pin_keep_out {inst depth} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set box [$inst getBBox]
+    set x0 [expr {double([$box xMin]) / $dbu}]
+    set x1 [expr {double([$box xMax]) / $dbu}]
+    if {[$inst getOrient] eq "MX"} {
+        set edge [expr {double([$box yMax]) / $dbu}]
+        set near [expr {$edge + 10}]
+        set far  [expr {$edge + $depth}]
+    } else {
+        set edge [expr {double([$box yMin]) / $dbu}]
+        set near [expr {$edge - 10}]
+        set far  [expr {$edge - $depth}]
+    }
+    create_blockage -region [list $x0 [expr {min($edge, $near)}] $x1 [expr {max($edge, $near)}]]
+    create_blockage -region [list $x0 [expr {min($near, $far)}] $x1 [expr {max($near, $far)}]] \
+        -max_density 40
+}
+
+foreach inst [concat $buffers $tables] {
+    pin_keep_out $inst $pin_strip
+}
+
+# The channels between tiles are left to buffers.
+for {set tile 0} {$tile < 3} {incr tile} {
+    set x0 [expr {$row_x + $tile * $tile_pitch + $tile_width}]
+    create_blockage -region [list $x0 $tile_y [expr {$row_x + ($tile + 1) * $tile_pitch}] \
+        [expr {$tile_y + $tile_height}]] -soft
+}
+
+# The margins beside the tile row are left to buffers as well.
+create_blockage -region [list 0 $tile_y $row_x [expr {$tile_y + $tile_height}]] -soft
+create_blockage -region [list [expr {$row_x + $row_width}] $tile_y $width \
+    [expr {$tile_y + $tile_height}]] -soft
+
+puts [format "floorplan: tiles at x %.2f + %.2f t, y %.2f; table strip %.2f um; feeder strip %.2f um" \
+    $row_x $tile_pitch $tile_y $table_strip $feeder_strip]

@@ -1,0 +1,9 @@
+# ============================================================================
+# setup.tcl   Session setup of every bf_top stage
+# ============================================================================
+
+set ::project_root [file normalize [file join [file dirname [info script]] .. ..]]
+
+foreach library {scan pins} {
+    source $::project_root/flow/lib/$library.tcl
+}
