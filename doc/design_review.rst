@@ -87,7 +87,7 @@ The first review produced the findings in the following table.
      - The first outline has no height for the strips that SRAM pins face.
      - serious
      - The outline is derived from the stack as well as the width, with strips of at least 60 um.
-     - Floorplan derivation (``doc/floorplan.rst``) and global route of ``bf_top`` without overflow.
+     - Floorplan derivation (specification section 10) and global route of ``bf_top`` without overflow.
      - see runs
    * - R11
      - With ELEMENTS = 48 the 2:1 outline is too short for the SRAM stack.

@@ -20,8 +20,12 @@ Date        Run                              Stage       WNS (ns)  TNS (ns)  Hol
 2026-12-23  bf_top, register bus fenced      global      failed    failed    failed    none      none   none
                                              placement
 2026-12-23  bf_top, pins and keep-outs       placement   +0.29     0.00      0.00      0         none   165,417
+2026-12-23  bf_tile, first placement         placement   +0.61     0.00      +0.05     0         none   217,082
+2026-12-23  bf_tile, tree of sg13g2_buf_16   clock tree  -2.16     -574.62   +0.04     not run   none   239,303
+2026-12-23  bf_tile, tree of buf_4, buf_8    clock tree  -0.07     -0.91     +0.04     not run   none   228,763
 ==========  ===============================  ==========  ========  ========  ========  ========  =====  ============
 
 Every bf_top run listed here uses a temporary tile abstract from an early
 tile placement, so its figures are estimates. No bf_top run has reached
-detailed routing, so no DRC count exists yet.
+detailed routing, so no DRC count exists yet. The bf_tile runs have
+not been routed either.

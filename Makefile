@@ -1,0 +1,223 @@
+# ============================================================================
+# Makefile   Flow, views and checks of Morondava-BF
+# ============================================================================
+
+ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD := $(ROOT)/build
+
+SHELL         := /bin/bash
+.SHELLFLAGS   := -eu -o pipefail -c
+.ONESHELL:
+.DEFAULT_GOAL := help
+
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT  ?= /opt/pdk
+
+BLOCKS := bf_tile bf_top
+
+# ============================================================================
+# Threads
+# ============================================================================
+
+# Every ORFS run has a fixed thread count and CPU set, so that it repeats
+# exactly. The tile and the top can run side by side.
+CORES_bf_tile ?= 4
+CPUS_bf_tile  ?= 0-3
+CORES_bf_top  ?= 4
+CPUS_bf_top   ?= 6-9
+
+# ============================================================================
+# Flow stages
+# ============================================================================
+
+work    = $(BUILD)/flow/$(1)
+results = $(BUILD)/flow/$(1)/results/ihp-sg13g2/$(1)/base
+
+# $(call orfs,BLOCK,TARGETS): ORFS targets in the block's work folder
+orfs = ( cd $(call work,$(1)) && MAKEFLAGS= MAKELEVEL= taskset -c $(CPUS_$(1)) \
+    $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(call work,$(1)) \
+    NUM_CORES=$(CORES_$(1)) $(2) ) 2>&1 | tee -a $(call work,$(1))/make.log
+
+# $(call orfs_value,BLOCK,VARIABLE): a variable as the block's ORFS run sees it
+orfs_value = MAKEFLAGS= MAKELEVEL= $(MAKE) -s --no-print-directory -f $(FLOW_HOME)/Makefile \
+    DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(call work,$(1)) print-$(2) \
+    | sed -n 's/^$(2): //p'
+
+# $(call openroad,BLOCK,SCRIPT): a project script in an OpenROAD session
+openroad = env -C $(call work,$(1)) BLOCK=$(1) PROJECT_ROOT=$(ROOT) taskset -c $(CPUS_$(1)) \
+    openroad -no_init -exit -threads $(CORES_$(1)) $(2)
+
+# $(call begin,STAGE[,SOURCE]) and $(call end,STAGE): a stage runs only when
+# the hash of its inputs differs from its stamp. The hash covers the stamp of
+# the stage before, so a change upstream reaches every later stage.
+define begin
+mkdir -p $(call work,$*)/stamps
+hash=$$(tclsh $(ROOT)/flow/lib/stage_hash.tcl $(ROOT) $* $(1) $(2))
+if [ "$$(cat $(call work,$*)/stamps/$(1) 2>/dev/null)" = "$$hash" ]; then
+    echo "$(1)-$*: up to date ($$hash)"
+    exit 0
+fi
+rm -f $(call work,$*)/stamps/$(1)
+echo "$(1)-$*: running ($$hash)"
+endef
+
+define end
+echo "$$hash" > $(call work,$*)/stamps/$(1)
+endef
+
+# $(call flow_checks,BLOCK,DATABASE): constraints of every mode, macros and
+# supplies, each mode in a session of its own
+define flow_checks
+libs=$$($(call orfs_value,$(1),SLOW_LIB_FILES))
+for mode in func shift; do
+    CHECK_DB=$(2) CHECK_MODE=$$mode CHECK_LIBS="$$libs" \
+        $(call openroad,$(1),$(ROOT)/flow/lib/flow_checks.tcl) \
+        | tee $(call work,$(1))/checks_$(basename $(2))_$$mode.log
+done
+endef
+
+stages = synth floorplan place cts route final views
+$(foreach stage,$(stages),$(eval $(stage)_targets := $(addprefix $(stage)-,$(BLOCKS))))
+.PHONY: $(foreach stage,$(stages),$($(stage)_targets))
+
+# Synthesis, with the cell counts of the netlist
+$(synth_targets): synth-%:
+	@$(call begin,synth)
+	$(call orfs,$*,do-yosys-canonicalize do-yosys do-1_synth)
+	cp $(call results,$*)/1_2_yosys.v $(call work,$*)/synth.v
+	$(call openroad,$*,$(ROOT)/flow/lib/cell_count.tcl) | tee $(call work,$*)/synth_cells.txt
+	$(call end,synth)
+
+# The top is synthesized around the tile's abstract and timing views.
+synth-bf_top: views-bf_tile
+
+# Floorplan, scan flops and grid. The SDC is copied in ahead of it, so that a
+# change of the constraints alone restarts here.
+$(floorplan_targets): floorplan-%: synth-%
+	@$(call begin,floorplan)
+	cp $(ROOT)/flow/$*/func.sdc $(call results,$*)/1_synth.sdc
+	$(call orfs,$*,do-floorplan)
+	$(call flow_checks,$*,2_floorplan.odb)
+	$(call end,floorplan)
+
+# Global placement, repair and legal placement
+$(place_targets): place-%: floorplan-%
+	@$(call begin,place)
+	$(call orfs,$*,do-place do-3_6_place_repair_timing)
+	cp $(call results,$*)/3_6_place_repair_timing.odb $(call work,$*)/placed.odb
+	$(call flow_checks,$*,3_6_place_repair_timing.odb)
+	$(call end,place)
+
+# The clock tree starts from the repaired placement.
+$(cts_targets): cts-%: place-%
+	@$(call begin,cts)
+	cp $(call results,$*)/3_6_place_repair_timing.odb $(call results,$*)/3_place.odb
+	$(call orfs,$*,do-cts)
+	$(call end,cts)
+
+$(route_targets): route-%: cts-%
+	@$(call begin,route)
+	$(call orfs,$*,do-route)
+	$(call end,route)
+
+$(final_targets): final-%: route-%
+	@$(call begin,final)
+	$(call orfs,$*,do-finish do-gds)
+	cp $(call results,$*)/6_final.odb $(call work,$*)/final.odb
+	cp $(call results,$*)/6_final.gds $(call work,$*)/final.gds
+	cp $(call results,$*)/6_final.v $(call work,$*)/final.v
+	$(call end,final)
+
+# ============================================================================
+# Views for the top
+# ============================================================================
+
+# Abstract and timing views come from the placed tile until it is routed
+# (VIEWS_FROM=final). Each corner is written in a session of its own, since
+# with several corners loaded every view would get the slow clock-to-output.
+VIEWS_FROM ?= place
+VIEWS_DB_place := placed.odb
+VIEWS_DB_final := final.odb
+
+$(views_targets): views-%: $(VIEWS_FROM)-%
+	@$(call begin,views,$(VIEWS_FROM))
+	mkdir -p $(call work,$*)/views
+	for corner in slow typ fast; do
+	    VIEWS_DB=$(VIEWS_DB_$(VIEWS_FROM)) VIEWS_CORNER=$$corner \
+	        $(call openroad,$*,$(ROOT)/flow/lib/views.tcl) | tee $(call work,$*)/views/$$corner.log
+	done
+	VIEWS_DB=$(VIEWS_DB_$(VIEWS_FROM)) VIEWS_CORNER=lef \
+	    $(call openroad,$*,$(ROOT)/flow/lib/views.tcl) | tee $(call work,$*)/views/lef.log
+	$(call end,views)
+
+# ============================================================================
+# Checks
+# ============================================================================
+
+.PHONY: ci-flow check-floorplan check-floorplan-bad early-bf_tile early-bf_top
+
+ci-flow: place-bf_tile
+	@$(call check_floorplan,bf_tile)
+
+# $(call check_floorplan,BLOCK): the floorplan check on a placed level
+check_floorplan = CHECK_ROOT=$(ROOT) CHECK_BLOCK=$(1) \
+    CHECK_DB=$(call work,$(1))/placed.odb \
+    CHECK_CELLS=$(call work,$(1))/synth_cells.txt \
+    openroad -no_init -exit $(ROOT)/scripts/check_floorplan.tcl
+
+check-floorplan:
+	@$(call check_floorplan,bf_tile)
+
+# A second pin of smp_a[0] is put on the south edge in memory. The target
+# passes only when the check fails and names that rule.
+check-floorplan-bad:
+	@if CHECK_FAULT=pin_side $(call check_floorplan,bf_tile) > $(call work,bf_tile)/check_bad.log 2>&1; then
+	    cat $(call work,bf_tile)/check_bad.log
+	    echo "check-floorplan-bad: the check passed a pin on the wrong edge"
+	    exit 1
+	fi
+	grep -E '^FAIL pins:' $(call work,bf_tile)/check_bad.log
+	echo "check-floorplan-bad: the pin on the wrong edge was reported"
+
+early-bf_tile: place-bf_tile
+	signoff run signoff/bf_tile.toml --early $(call work,bf_tile)/placed.odb
+
+early-bf_top: synth-bf_top
+	signoff run signoff/bf_top.toml --early $(call work,bf_top)/synth.v
+
+# ============================================================================
+# Cases and CI
+# ============================================================================
+
+.PHONY: cases cases-check ci
+
+cases:
+	python3 tests/gen_cases.py
+
+# The committed cases must equal the ones that the generator writes now.
+cases-check: cases
+	git diff --exit-code --stat -- tests/cases
+	test -z "$$(git status --porcelain --untracked-files=all -- tests/cases)"
+
+ci:
+	bash scripts/ci.sh
+
+# ============================================================================
+# Help
+# ============================================================================
+
+.PHONY: help
+help:
+	@echo "Stages per block (bf_tile, bf_top), each redone when its inputs change:"
+	@echo "  synth-BLOCK floorplan-BLOCK place-BLOCK cts-BLOCK route-BLOCK final-BLOCK"
+	@echo "  views-BLOCK [VIEWS_FROM=final]   LEF abstract and Liberty per corner"
+	@echo "Checks:"
+	@echo "  ci-flow check-floorplan check-floorplan-bad early-bf_tile early-bf_top"
+	@echo "  cases cases-check ci"
+	@echo "Outputs under build/flow/BLOCK/:"
+	@echo "  synth.v placed.odb final.odb final.gds final.v views/"
+
+.PHONY: $(addprefix clean-,$(BLOCKS))
+$(addprefix clean-,$(BLOCKS)): clean-%:
+	rm -rf $(call work,$*)

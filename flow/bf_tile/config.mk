@@ -1,0 +1,86 @@
+# ============================================================================
+# config.mk   ORFS settings of the tile bf_tile
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+BLOCK_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(BLOCK_DIR)/../..)
+
+export DESIGN_NAME     = bf_tile
+export DESIGN_NICKNAME = bf_tile
+export PLATFORM        = ihp-sg13g2
+
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/bf_pkg.sv \
+                       $(PROJECT_ROOT)/rtl/bf_clock_gate.sv \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/bf_tile*.sv))
+export SDC_FILE      = $(BLOCK_DIR)/func.sdc
+export PLATFORM_TCL  = $(BLOCK_DIR)/setup.tcl
+
+export CORNERS = slow fast
+
+# The kit bars sg13g2_slgcp_1, which bf_clock_gate instantiates.
+override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# ABC maps against the slow corner, where setup closes.
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA           = 1
+export LIB_FILES          = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The core holds the synthesized cells without ABC's buffers (169,935 um2 at
+# ELEMENTS = 64) at 58%: 538.56 x 544.32 um, 1,122 sites by 144 rows. A margin
+# of 10 sites and one row on each side keeps cells off the pins. The aspect
+# lets the top's width rule (four tiles and three 40 um channels, 160 um) and
+# its stack (625 um beside the tile) meet in a 2:1 outline. Tie cells for the
+# reset pins of flops without reset and the scan flops come after sizing and
+# bring the cells to 72% before placement.
+export DIE_AREA  = 0 0 548.16 551.88
+export CORE_AREA = 4.80 3.78 543.36 548.10
+
+export MAKE_TRACKS        = $(PROJECT_ROOT)/flow/lib/tracks.tcl
+export FASTROUTE_TCL      = $(PROJECT_ROOT)/flow/lib/fastroute.tcl
+export MIN_ROUTING_LAYER  = Metal2
+export MAX_ROUTING_LAYER  = Metal4
+export IO_PLACER_V        = Metal2
+export IO_PLACER_H        = Metal3
+
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
+export PDN_TCL            = $(BLOCK_DIR)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY_LB_ADDON = 0.15
+export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/lib/stitch.tcl
+export TNS_END_PERCENT        = 100
+
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/supplies.tcl
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The kit's fanout limit of 8 binds the tree too.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_CLUSTER_DIAMETER   = 60
+export CTS_BUF_DISTANCE       = 100
+
+# sg13g2_buf_16, the tree builder's choice, took 22,000 um2 (7.5% of the
+# core) in 480 buffers.
+export CTS_BUF_LIST           = sg13g2_buf_4 sg13g2_buf_8
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 0.03
+export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl

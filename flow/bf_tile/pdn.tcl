@@ -1,0 +1,22 @@
+# ============================================================================
+# pdn.tcl   Power grid of bf_tile
+# ============================================================================
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails, straps and supply pins
+# The Metal5 straps are the tile's supply pins, which the top's TopMetal1
+# straps cross. Nothing of the grid goes above Metal5.
+define_pdn_grid -name tile -voltage_domains CORE -pins Metal5
+
+add_pdn_stripe -grid tile -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid tile -layer Metal4 -width 1.80 -pitch 50.40 -offset 25.20
+add_pdn_stripe -grid tile -layer Metal5 -width 3.00 -pitch 50.40 -offset 25.20
+
+add_pdn_connect -grid tile -layers {Metal1 Metal4}
+add_pdn_connect -grid tile -layers {Metal4 Metal5}

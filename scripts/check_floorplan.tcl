@@ -1,0 +1,470 @@
+# ============================================================================
+# check_floorplan.tcl   Placed level against its floorplan and scan targets
+# ============================================================================
+
+# Run by openroad with CHECK_ROOT, CHECK_BLOCK (bf_tile or bf_top), CHECK_DB
+# (a placed or later database) and, for the tile, CHECK_CELLS (the cell
+# counts of its synthesis). CHECK_FAULT=pin_side adds a pin of the wrong edge
+# in memory, to show that a violation is reported. Every rule prints PASS or
+# FAIL, and any FAIL exits non-zero.
+
+set root       $::env(CHECK_ROOT)
+set level      $::env(CHECK_BLOCK)
+set fault      [expr {[info exists ::env(CHECK_FAULT)] ? $::env(CHECK_FAULT) : ""}]
+set failures   0
+
+proc result {rule ok text} {
+    global failures
+    if {$ok} {
+        puts "PASS $rule: $text"
+    } else {
+        puts "FAIL $rule: $text"
+        incr failures
+    }
+}
+
+# ============================================================================
+# Targets
+# ============================================================================
+
+# Edges of the ports, macros and their orientations, layers and scan chains
+# of each level, as the specification states them. Clock and reset pins of
+# the top sit within a tenth of the edge from the southwest corner.
+set targets {
+    bf_tile {
+        utilization_pct 58.0
+        pins {
+            top    {smp_* rd_addr_* rd_en_*}
+            bottom {feed_* sum_* clk rst_n}
+            left   {scan_* test_mode}
+        }
+        corner_pins {clk rst_n}
+        corner_span 0.10
+        macros {}
+        top_layer Metal4
+        supply_layer Metal5
+        chains 4
+    }
+    bf_top {
+        utilization_pct {}
+        pins {
+            top    {adc_*}
+            bottom {tx_line_start out_*}
+            right  {s_axi_*}
+            left   {scan_* test_mode}
+        }
+        corner_pins {clk reg_clk rst_n reg_rst_n}
+        corner_span 0.10
+        macros {
+            bf_tile                          {count 4 orient {R0}}
+            RM_IHPSG13_2P_256x16_c2_bm_bist  {count 8 orient {MX R0}}
+            RM_IHPSG13_1P_256x64_c2_bm_bist  {count 2 orient {MX}}
+        }
+        top_layer Metal5
+        supply_layer TopMetal1
+        chains 6
+    }
+}
+set target [dict get $targets $level]
+set max_chain_flops 600
+
+# ============================================================================
+# Database and settings
+# ============================================================================
+
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+
+proc um2 {area} {
+    global dbu
+    return [expr {double($area) / $dbu / $dbu}]
+}
+
+# Plain "export NAME = value" lines of the level's config.mk
+proc setting {name} {
+    global root level
+    set channel [open $root/flow/$level/config.mk r]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line "^export\\s+$name\\s*\\??=\\s*(\\S+)\\s*$" $text -> value]} {
+        return ""
+    }
+    return $value
+}
+
+if {$fault eq "pin_side"} {
+    set bterm [$block findBTerm {smp_a[0]}]
+    set layer [[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer]
+    set pin [odb::dbBPin_create $bterm]
+    set x [expr {[$die xMin] + [$die dx] / 2}]
+    odb::dbBox_create $pin $layer $x [$die yMin] [expr {$x + 240}] [expr {[$die yMin] + 960}]
+    $pin setPlacementStatus FIRM
+    puts "Fault: a second pin of smp_a\[0\] on the south edge"
+}
+
+# ============================================================================
+# Utilization
+# ============================================================================
+
+set macro_insts {}
+set cell_area 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        lappend macro_insts $inst
+    } elseif {[$master isCore]} {
+        set cell_area [expr {$cell_area + [um2 [$master getArea]]}]
+    }
+}
+set core_area [um2 [$core area]]
+set placed_pct [expr {100.0 * $cell_area / $core_area}]
+
+set wanted [dict get $target utilization_pct]
+if {$wanted ne ""} {
+    set counts [open $::env(CHECK_CELLS) r]
+    regexp -line {^area_without_buffers_um2:\s+(\S+)} [read $counts] -> synth_area
+    close $counts
+    set start_pct [expr {100.0 * $synth_area / $core_area}]
+    result utilization [expr {abs($start_pct - $wanted) <= 1.0}] \
+        [format "synthesized cells %.0f um2 over core %.0f um2 is %.1f%%, target %.1f%%" \
+            $synth_area $core_area $start_pct $wanted]
+}
+result utilization [expr {$placed_pct <= 80.0}] \
+    [format "placed cells %.0f um2 are %.1f%% of the core, at most 80%%" $cell_area $placed_pct]
+
+# ============================================================================
+# Keep-outs
+# ============================================================================
+
+proc inside {inner outer} {
+    return [expr {[$inner xMin] >= [$outer xMin] && [$inner yMin] >= [$outer yMin] &&
+                  [$inner xMax] <= [$outer xMax] && [$inner yMax] <= [$outer yMax]}]
+}
+
+proc overlaps {a b} {
+    return [expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] &&
+                  [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}]
+}
+
+# Each macro's keep-out is its halo, or its outline where it has none.
+set keepouts {}
+foreach inst $macro_insts {
+    set box [$inst getBBox]
+    set halo [$inst getHalo]
+    if {$halo ne "NULL"} {
+        set keepout [odb::Rect]
+        $keepout init [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+            [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]
+    } else {
+        set keepout [odb::Rect]
+        $keepout init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    lappend keepouts [list [$inst getName] $keepout]
+}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        set box [$blockage getBBox]
+        set keepout [odb::Rect]
+        $keepout init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        lappend keepouts [list "blockage" $keepout]
+    }
+}
+
+set outside 0
+set intruders 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore]} continue
+    set box [$inst getBBox]
+    if {![inside $box $core]} {
+        incr outside
+    }
+    foreach keepout $keepouts {
+        if {[overlaps $box [lindex $keepout 1]]} {
+            incr intruders
+            if {$intruders <= 5} {
+                puts "  [$inst getName] lies in the keep-out of [lindex $keepout 0]"
+            }
+        }
+    }
+}
+result keepouts [expr {$outside == 0}] "$outside cells outside the core"
+result keepouts [expr {$intruders == 0}] \
+    "$intruders cells in the keep-outs of [llength $macro_insts] macros and hard blockages"
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+proc pin_edge {box} {
+    global die
+    set edges {}
+    if {[$box yMax] >= [$die yMax]} { lappend edges top }
+    if {[$box yMin] <= [$die yMin]} { lappend edges bottom }
+    if {[$box xMin] <= [$die xMin]} { lappend edges left }
+    if {[$box xMax] >= [$die xMax]} { lappend edges right }
+    return $edges
+}
+
+proc wanted_edges {name} {
+    global target
+    set edges {}
+    dict for {edge patterns} [dict get $target pins] {
+        foreach pattern $patterns {
+            if {[string match $pattern $name]} {
+                lappend edges $edge
+            }
+        }
+    }
+    if {$name in [dict get $target corner_pins]} {
+        lappend edges bottom left
+    }
+    return [lsort -unique $edges]
+}
+
+set pins_checked 0
+set pins_wrong {}
+set corner_span [dict get $target corner_span]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set wanted [wanted_edges $name]
+    if {![llength $wanted]} {
+        lappend pins_wrong "$name has no target edge"
+        continue
+    }
+    set bpins [$bterm getBPins]
+    if {![llength $bpins]} {
+        lappend pins_wrong "$name is not placed"
+        continue
+    }
+    foreach bpin $bpins {
+        foreach box [$bpin getBoxes] {
+            incr pins_checked
+            set edges [pin_edge $box]
+            if {![llength $edges]} {
+                lappend pins_wrong "$name is not on the die edge"
+            }
+            foreach edge $edges {
+                if {$edge ni $wanted} {
+                    lappend pins_wrong "$name is on the $edge edge, wanted [join $wanted { or }]"
+                }
+            }
+            if {$name in [dict get $target corner_pins]} {
+                set reach [expr {$corner_span * max([$die dx], [$die dy])}]
+                if {[$box xMin] - [$die xMin] > $reach && [$box yMin] - [$die yMin] > $reach} {
+                    lappend pins_wrong "$name is not at the southwest corner"
+                }
+            }
+        }
+    }
+}
+foreach line [lrange $pins_wrong 0 9] {
+    puts "  $line"
+}
+result pins [expr {![llength $pins_wrong]}] \
+    "$pins_checked pin shapes, [llength $pins_wrong] off their edges"
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+set macro_targets [dict get $target macros]
+set found {}
+foreach inst $macro_insts {
+    dict lappend found [[$inst getMaster] getName] $inst
+}
+dict for {master insts} $found {
+    if {![dict exists $macro_targets $master]} {
+        result macros 0 "[llength $insts] instances of $master, which the floorplan has not"
+    }
+}
+dict for {master wanted} $macro_targets {
+    set insts [expr {[dict exists $found $master] ? [dict get $found $master] : {}}]
+    result macros [expr {[llength $insts] == [dict get $wanted count]}] \
+        "[llength $insts] of $master, wanted [dict get $wanted count]"
+    set orients {}
+    foreach inst $insts {
+        dict incr orients [$inst getOrient]
+    }
+    set allowed [dict get $wanted orient]
+    set wrong [dict filter $orients script {orient count} { expr {$orient ni $allowed} }]
+    result macros [expr {![dict size $wrong]}] "$master orientations $orients, allowed $allowed"
+}
+
+# The two-port buffers come in pairs, one flipped and one upright.
+if {[dict exists $found RM_IHPSG13_2P_256x16_c2_bm_bist]} {
+    set flipped 0
+    foreach inst [dict get $found RM_IHPSG13_2P_256x16_c2_bm_bist] {
+        if {[$inst getOrient] eq "MX"} {
+            incr flipped
+        }
+    }
+    set total [llength [dict get $found RM_IHPSG13_2P_256x16_c2_bm_bist]]
+    result macros [expr {2 * $flipped == $total}] "$flipped of $total sample buffers flipped, wanted half"
+}
+
+# Tiles run west to east in the order of their names.
+if {[dict exists $found bf_tile]} {
+    set order {}
+    foreach inst [dict get $found bf_tile] {
+        lappend order [list [[$inst getBBox] xMin] [$inst getName]]
+    }
+    set names {}
+    foreach entry [lsort -integer -index 0 $order] {
+        lappend names [lindex $entry 1]
+    }
+    result macros [expr {$names eq [lsort $names]}] "tiles from west to east: $names"
+}
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+set flops {}
+set plain {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master findMTerm CLK] eq "NULL" || [$master findMTerm Q] eq "NULL"} continue
+    if {[string match *lgcp* [$master getName]] || [string match *sg13g2_dl* [$master getName]]} continue
+    if {[$master findMTerm SCD] ne "NULL"} {
+        lappend flops $inst
+    } else {
+        lappend plain $inst
+    }
+}
+foreach inst [lrange $plain 0 4] {
+    puts "  [$inst getName] ([[$inst getMaster] getName]) has no scan input"
+}
+result scan [expr {![llength $plain] && [llength $flops]}] \
+    "[llength $flops] scan flops, [llength $plain] flops without scan"
+
+# A chain is traced from its scan output back through the scan inputs.
+set chains 0
+set chained 0
+set longest 0
+set broken {}
+foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    set length 0
+    set seen {}
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} break
+
+        # Buffers and delay cells of the repair steps pass the chain on.
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend inputs $iterm
+            }
+        }
+        if {[[$driver getMaster] findMTerm SCD] eq "NULL"} {
+            if {[llength $inputs] != 1} break
+            set net [[lindex $inputs 0] getNet]
+            continue
+        }
+        if {[dict exists $seen [$driver getName]]} {
+            lappend broken "[$bterm getName] loops at [$driver getName]"
+            break
+        }
+        dict set seen [$driver getName] 1
+        incr length
+        set net [[$driver findITerm SCD] getNet]
+    }
+    if {$length} {
+        incr chains
+        incr chained $length
+        set longest [expr {max($longest, $length)}]
+    }
+}
+foreach line $broken {
+    puts "  $line"
+}
+set wanted_chains [dict get $target chains]
+if {$chains} {
+    result scan [expr {$chains == $wanted_chains && $chained == [llength $flops] && ![llength $broken]}] \
+        "$chains chains hold $chained of [llength $flops] scan flops, wanted $wanted_chains chains"
+    result scan [expr {$longest <= $max_chain_flops}] \
+        "longest chain $longest flops, at most $max_chain_flops"
+} else {
+    set share [expr {([llength $flops] + $wanted_chains - 1) / $wanted_chains}]
+    result scan [expr {$share <= $max_chain_flops}] \
+        "chains not stitched yet, $wanted_chains chains would hold $share flops each"
+}
+
+# ============================================================================
+# Routing layers
+# ============================================================================
+
+set top_layer    [dict get $target top_layer]
+set supply_layer [dict get $target supply_layer]
+set top_level    [[$tech findLayer $top_layer] getRoutingLevel]
+set supply_level [[$tech findLayer $supply_layer] getRoutingLevel]
+
+set configured [setting MAX_ROUTING_LAYER]
+result layers [expr {$configured eq $top_layer}] \
+    "MAX_ROUTING_LAYER is [expr {$configured eq "" ? "unset" : $configured}], wanted $top_layer"
+
+set high_pins 0
+set supply_pins {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [$box getTechLayer]
+            if {[$bterm getSigType] in {POWER GROUND}} {
+                dict incr supply_pins [$layer getName]
+            } elseif {[$layer getRoutingLevel] > $top_level} {
+                incr high_pins
+            }
+        }
+    }
+}
+result layers [expr {$high_pins == 0}] "$high_pins signal pin shapes above $top_layer"
+
+set high_wires 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[$decoder next] != $::odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+            incr high_wires
+            break
+        }
+    }
+}
+result layers [expr {$high_wires == 0}] "$high_wires signal nets routed above $top_layer"
+
+result layers [expr {[dict keys $supply_pins] eq [list $supply_layer]}] \
+    "supply pin shapes by layer: [expr {[dict size $supply_pins] ? $supply_pins : "none"}], wanted $supply_layer"
+
+set high_supply 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} continue
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            set layer [$box getTechLayer]
+            if {$layer ne "NULL" && [$layer getRoutingLevel] > $supply_level} {
+                incr high_supply
+            }
+        }
+    }
+}
+result layers [expr {$high_supply == 0}] "$high_supply supply shapes above $supply_layer"
+
+puts [format "check_floorplan %s: %s" $level [expr {$failures ? "$failures rules failed" : "every rule passed"}]]
+exit [expr {$failures ? 1 : 0}]
