@@ -52,7 +52,7 @@ The first review produced the findings in the following table.
      - serious
      - The register clock period is derived as twice the core period from one SDC variable.
      - Timing reports of the ``func`` mode of ``bf_top`` (7.1428 ns between the clocks, no STA-1010).
-     - see runs
+     - passed, run record 2026-12-23-bf_top-clock-relation
    * - R5
      - Sample valid acts one edge late through clock gates, and the tiles hold a cycle apart from the top.
      - serious
@@ -88,13 +88,13 @@ The first review produced the findings in the following table.
      - serious
      - The outline is derived from the stack as well as the width, with strips of at least 60 um.
      - Floorplan derivation (specification section 10) and global route of ``bf_top`` without overflow.
-     - see runs
+     - passed at global route of the placed top (no overflow), run record 2026-12-23-bf_top-place
    * - R11
      - With ELEMENTS = 48 the 2:1 outline is too short for the SRAM stack.
      - serious
      - The outline is the larger of the width rule and the stack height.
      - Floorplan derivation for both values, and the floorplan check in CI.
-     - see runs
+     - passed, specification 10.2 and the floorplan check in CI
    * - R12
      - A 0.6 ns skew window does not keep port registers near their mean arrival.
      - serious
@@ -106,7 +106,7 @@ The first review produced the findings in the following table.
      - minor
      - A 32-bit word with strobes goes to a write stage beside each table.
      - Global route congestion map of ``bf_top``.
-     - not run
+     - passed at global route of the placed top (no overflow), run record 2026-12-23-bf_top-place
 
 A second reading of the plan produced the cases in the following table.
 

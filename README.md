@@ -83,3 +83,26 @@ levels, carries `bf_tile` through global placement with the floorplan check
 Flow stages run per block: `make synth-bf_tile`, `make place-bf_tile`,
 `make views-bf_tile`, `make place-bf_top`, and so on (`make help`). Outputs
 go to `build/flow/BLOCK/`. `make cases` regenerates the test cases.
+
+## Known weaknesses
+
+The following are open and are stated here so that they are not mistaken for
+results.
+
+* Mutant survivors of the last function run (the bars were met): the write
+  pointer not advancing at a line start, which the 13-cycle gap rule hides
+  at the ports; bit 11 of the period count stuck at 0, which needs a line of
+  over 2,048 periods; two changes of the table port's busy and error flags,
+  judged harmless by reading the mutated logic but not proved; the tile's
+  sum valid and subarray-done flags without reset, which the tile updates
+  during its two extra reset cycles; a clock gate's test enable stuck at 0,
+  seen only in scan mode.
+* The table-port row of interface section 4.2 (a bus access against the
+  first table read of a line) cannot be seen at the ports, so no testbench
+  run checks it.
+* The tile's core is at 72% before placement and 78% after the clock tree,
+  because every flop without reset takes a tie cell and the scan flops are
+  larger. The 58% start applies to the synthesized cell area.
+* The top is estimated at 13,000 cells in the requirements and synthesizes to
+  3,843.
+* The top's own scan chains are not stitched, and their outputs are tied low.
