@@ -133,9 +133,27 @@ module bf_regs
   // it, and a table access that loses it is answered with SLVERR at once.
   // A late ack from the table port is then ignored.
   logic        clk_ready;
+  logic [1:0]  ack;
+  logic [1:0]  ack_error;
+  logic [1:0][31:0] ack_data;
   logic        finish;
   logic        answer_error;
   logic [31:0] answer_data;
+
+  // The answer of a table port is registered before any logic, because it
+  // comes from the far end of the south band in one clk period.
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      ack <= '0;
+    end else begin
+      ack <= table_ack;
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    ack_error <= table_error;
+    ack_data  <= table_read_data;
+  end
 
   always_comb begin
     finish       = 1'b0;
@@ -154,11 +172,11 @@ module bf_regs
       if (!clk_ready) begin
         finish       = 1'b1;
         answer_error = 1'b1;
-      end else if (table_ack[table_select]) begin
+      end else if (ack[table_select]) begin
         finish       = 1'b1;
-        answer_error = table_error[table_select];
-        if (!table_error[table_select]) begin
-          answer_data = table_read_data[table_select];
+        answer_error = ack_error[table_select];
+        if (!ack_error[table_select]) begin
+          answer_data = ack_data[table_select];
         end
       end
     end
@@ -211,7 +229,7 @@ module bf_regs
 
         // Start the table handshake once the last ack has fallen
         EXECUTE: begin
-          if (table_access & clk_ready & !table_ack[table_select]) begin
+          if (table_access & clk_ready & !ack[table_select]) begin
             table_request[table_select] <= 1'b1;
             state                       <= TABLE_WAIT;
           end
