@@ -98,6 +98,7 @@ $(floorplan_targets): floorplan-%: synth-%
 	@$(call begin,floorplan)
 	cp $(ROOT)/flow/$*/func.sdc $(call results,$*)/1_synth.sdc
 	$(call orfs,$*,do-floorplan)
+	CELL_DB=2_floorplan.odb $(call openroad,$*,$(ROOT)/flow/lib/cell_count.tcl) | tee $(call work,$*)/floorplan_cells.txt
 	$(call flow_checks,$*,2_floorplan.odb)
 	$(call end,floorplan)
 
@@ -163,7 +164,7 @@ ci-flow: place-bf_tile
 # $(call check_floorplan,BLOCK): the floorplan check on a placed level
 check_floorplan = CHECK_ROOT=$(ROOT) CHECK_BLOCK=$(1) \
     CHECK_DB=$(call work,$(1))/placed.odb \
-    CHECK_CELLS=$(call work,$(1))/synth_cells.txt \
+    CHECK_CELLS=$(call work,$(1))/floorplan_cells.txt \
     openroad -no_init -exit $(ROOT)/scripts/check_floorplan.tcl
 
 check-floorplan:
@@ -202,6 +203,9 @@ cases-check: cases
 
 ci:
 	bash scripts/ci.sh
+
+# Scan shift and four-state simulations
+include $(ROOT)/checks.mk
 
 # ============================================================================
 # Help

@@ -437,11 +437,11 @@ between the ten SRAMs failed global route on this kit.
 ======  =====================  ==========  ==========  ==================================
 Strip   Contents               Least       In use      Pins that face it
 ======  =====================  ==========  ==========  ==================================
-N       feeder strip           60 um       60.10 um    lane 2t buffers, ADC pins
+N       feeder strip           60 um       60.04 um    lane 2t buffers, ADC pins
 B       sample-buffer pairs    273.94 um   273.94 um   none (two buffers back to back)
 P1      buffer to tile         60 um       60.06 um    lane 2t+1 buffers, tile north edge
-T       tile row               h_t         551.88 um   none
-P2      tile to table          60 um       105.08 um   delay tables, tile south edge
+T       tile row               h_t         646.38 um   none
+P2      tile to table          60 um       70.64 um    delay tables, tile south edge
 D       delay tables           118.78 um   118.78 um   none
 S       south strip            20 um       20.16 um    none
 ======  =====================  ==========  ==========  ==================================
@@ -480,38 +480,38 @@ aspect makes both rules give the same height:
 
    2 (592.72 um + h_t) = 4 w_t + 160 um
 
-Three cases are given in the following table. The estimate is the
-requirements' 15,000 cells per tile at 16.7 um2 on average. The synthesized
-areas are those of the first tile syntheses at ``ELEMENTS`` = 64 and, as a
-trial on a copy of the package, at 48, without ABC's buffers and before tie
-cells and scan replacement. The 48-element area is 88% of the 64-element
-one, because the rotators, the subarray sum and the pipeline do not shrink
-with the element count. Its tile keeps the 64-element aspect, rounded to
-whole sites (0.48 um) and rows (3.78 um), and its figures are estimates until
-it is laid out.
+The tile's cell area is taken from the floorplan database, after scan
+replacement and with the tie cells that every flop without reset needs on
+its reset pin, because that is the area the placer starts from. At
+``ELEMENTS`` = 64 it is 210,984 um2, against 169,935 um2 of synthesized cells
+without ABC's buffers. Three cases are given in the following table. The
+estimate is the requirements' 15,000 cells per tile at 16.7 um2 on average.
+The 48-element column scales the trial synthesis of a copy of the package
+(150,247 um2 of synthesized cells, 88% of the 64-element figure, because the
+rotators, the subarray sum and the pipeline do not shrink with the element
+count) by the same ratio, so it is an estimate. Core sizes are whole sites
+(0.48 um) and rows (3.78 um).
 
 ==================  ===============  ===============  ===============
-Quantity            64, estimate     64, synthesized  48, trial
+Quantity            64, estimate     64, in use       48, estimate
 ==================  ===============  ===============  ===============
-Tile cell area      250,000 um2      169,935 um2      150,247 um2
-Tile outline (um)   616.32 x 718.20  548.16 x 551.88  515.9 x 519.2
+Tile cell area      250,000 um2      210,984 um2      186,500 um2
+Tile outline (um)   616.32 x 718.20  579.36 x 646.38  555.0 x 597.3
 Core utilization    58.0%            58.0%            58.0%
-W_row               2,625.28 um      2,352.64 um      2,223.6 um
-W_row / 2           1,312.64 um      1,176.32 um      1,111.8 um
-H_stack             1,310.92 um      1,144.60 um      1,111.9 um
-Binding rule        both             width            both
-Outline (um)        2,640 x 1,320    2,380 x 1,190    2,230 x 1,120
+W_row               2,625.28 um      2,477.44 um      2,380.0 um
+W_row / 2           1,312.64 um      1,238.72 um      1,190.0 um
+H_stack             1,310.92 um      1,239.10 um      1,190.0 um
+Binding rule        both             both             both
+Outline (um)        2,640 x 1,320    2,500 x 1,250    2,400 x 1,200
 ==================  ===============  ===============  ===============
 
-With 48 elements the SRAMs keep their size while the tiles shrink, so the
-stack catches up with the width rule, and at the 64-element aspect the two
-rules meet.
+With 48 elements the SRAMs keep their size while the tiles shrink, and the
+tile aspect that makes both rules meet is then closer to square.
 
-``ELEMENTS`` = 64 is the value in use, with the synthesized tile of
-548.16 x 551.88 um. Its aspect was chosen with a stack of 625 um beside the
-tile, so here the width rule binds and the stack has 45.40 um to spare. The
-spare height goes to strip P2. The outline in use is 2,380 x 1,190 um, with
-the core 4.80 um and 3.78 um inside the die edges.
+``ELEMENTS`` = 64 is the value in use, with the tile of 579.36 x 646.38 um.
+The outline in use is 2,500 x 1,250 um, with the core 4.80 um and 3.78 um
+inside the die edges. The 10.9 um of height over the least stack go to
+strip P2.
 
 10.3 Macros
 -----------
@@ -545,15 +545,15 @@ southwest corner of the die to the lower left corner of each macro.
 ====================  ======================  ==========
 Macro                 x                       y
 ====================  ======================  ==========
-tile t                34.08 + 588.00 t        244.02
-buffer, lane 2t+1     34.08 + 588.00 t        855.96
-buffer, lane 2t       34.08 + 588.00 t        992.93
-delay table 0         209.76                  20.16
-delay table 1         1,385.76                20.16
+tile t                31.68 + 619.20 t        209.58
+buffer, lane 2t+1     31.68 + 619.20 t        916.02
+buffer, lane 2t       31.68 + 619.20 t        1,052.99
+delay table 0         238.56                  20.16
+delay table 1         1,476.96                20.16
 ====================  ======================  ==========
 
-The tables leave 391.52 um between them at the centre for the sequencer and
-the collector's output registers, and 209.76 um east of table 1 for the
+The tables leave 453.92 um between them at the centre for the sequencer and
+the collector's output registers, and 238.56 um east of table 1 for the
 register bus.
 
 10.4 Pins

@@ -122,3 +122,24 @@ Not run or unchecked
   still tied low and shift timing of those chains is unjudged.
 - Clock tree, detailed routing and DRC were not run.
 - The layout picture ``bf_top-place.png`` shows the placement after the fix.
+
+Larger outline: the register bus answer
+=======================================
+
+With the tile at 58% of its floorplan area (``2026-12-23-bf_tile-refloorplan.rst``)
+the outline grew to 2,500 x 1,250 um, and the zone compare of the sequencer
+was registered. The placed top then missed setup on paths from the table
+ports' answer in the clk domain to the read data register of the bus, which
+have one clk period::
+
+   Startpoint: g_table[1].u_table_port.bus_ack$_DFFE_PN0P_
+   Endpoint: u_regs.s_axi_rdata[11]$_DFFE_PN0P_
+                                    -1.50   slack (VIOLATED)
+
+The acknowledge passed six gates of the bus state machine and the read-data
+select before the register, 1.5 mm from table 1. ``bf_regs`` now registers
+the acknowledge, error and read data of both tables before any logic, which
+adds one register-clock cycle to a table access. All testbench runs still
+pass. The placed top then met setup with +0.60 ns and no negative endpoint.
+The worst paths left are the tile's scan outputs, which are timed against
+the half-period budget of the test pins.

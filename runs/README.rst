@@ -23,9 +23,23 @@ Date        Run                              Stage       WNS (ns)  TNS (ns)  Hol
 2026-12-23  bf_tile, first placement         placement   +0.61     0.00      +0.05     0         none   217,082
 2026-12-23  bf_tile, tree of sg13g2_buf_16   clock tree  -2.16     -574.62   +0.04     not run   none   239,303
 2026-12-23  bf_tile, tree of buf_4, buf_8    clock tree  -0.07     -0.91     +0.04     not run   none   228,763
+2026-12-23  bf_tile, routing at 78%          global      failed    failed    failed    GRT-0232  none   not recorded
+                                             route
+2026-12-23  bf_tile, 58% at the floorplan    placement   +0.50     0.00      n/a       not run   none   217,454
+2026-12-23  bf_tile, 58% at the floorplan    clock tree  +0.012    0.00      +0.036    not run   none   229,014
+2026-12-23  bf_tile, 58% at the floorplan    global      -0.33     -16.65    n/a       0         none   not recorded
+                                             route
+2026-12-23  bf_top, zone compare registered  placement   -1.50     -12.33    n/a       not run   none   not recorded
+2026-12-23  bf_top, table answer registered  placement   +0.60     0.00      n/a       not run   none   not recorded
 ==========  ===============================  ==========  ========  ========  ========  ========  =====  ============
 
-Every bf_top run listed here uses a temporary tile abstract from an early
-tile placement, so its figures are estimates. No bf_top run has reached
-detailed routing, so no DRC count exists yet. The bf_tile runs have
-not been routed either.
+The first three bf_top runs use a temporary tile abstract from an early tile
+placement, and the last two the views of the placed tile at 58% with an
+ideal clock, so all bf_top figures are estimates. The last two bf_top runs
+are on the outline of 2,500 x 1,250 um; the first, with the registered zone
+compare, failed on a path from the table ports' answer into the register
+bus, which is now registered before any logic (``rtl/bf_regs.sv``). No
+bf_top run has reached the clock tree, and no run of either level has
+finished detailed routing, so no DRC count exists yet. Records:
+``2026-12-23-bf_tile-refloorplan.rst`` for the tile's outline and
+``2026-12-23-bf_top-clock-relation.rst`` for the clock relation.

@@ -126,12 +126,14 @@ set placed_pct [expr {100.0 * $cell_area / $core_area}]
 set wanted [dict get $target utilization_pct]
 if {$wanted ne ""} {
     set counts [open $::env(CHECK_CELLS) r]
-    regexp -line {^area_without_buffers_um2:\s+(\S+)} [read $counts] -> synth_area
+    if {![regexp -line {^area_um2:\s+(\S+)} [read $counts] -> start_area]} {
+        error "check_floorplan: no area_um2 line in $::env(CHECK_CELLS)"
+    }
     close $counts
-    set start_pct [expr {100.0 * $synth_area / $core_area}]
+    set start_pct [expr {100.0 * $start_area / $core_area}]
     result utilization [expr {abs($start_pct - $wanted) <= 1.0}] \
-        [format "synthesized cells %.0f um2 over core %.0f um2 is %.1f%%, target %.1f%%" \
-            $synth_area $core_area $start_pct $wanted]
+        [format "cells at the floorplan (scan flops and tie cells in) %.0f um2 over core %.0f um2 is %.1f%%, target %.1f%%" \
+            $start_area $core_area $start_pct $wanted]
 }
 result utilization [expr {$placed_pct <= 80.0}] \
     [format "placed cells %.0f um2 are %.1f%% of the core, at most 80%%" $cell_area $placed_pct]

@@ -37,15 +37,14 @@ export LIB_FILES          = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.l
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The core holds the synthesized cells without ABC's buffers (169,935 um2 at
-# ELEMENTS = 64) at 58%: 538.56 x 544.32 um, 1,122 sites by 144 rows. A margin
-# of 10 sites and one row on each side keeps cells off the pins. The aspect
-# lets the top's width rule (four tiles and three 40 um channels, 160 um) and
-# its stack (625 um beside the tile) meet in a 2:1 outline. Tie cells for the
-# reset pins of flops without reset and the scan flops come after sizing and
-# bring the cells to 72% before placement.
-export DIE_AREA  = 0 0 548.16 551.88
-export CORE_AREA = 4.80 3.78 543.36 548.10
+# The core holds the cells of the floorplan database (210,984 um2 at
+# ELEMENTS = 64, with scan flops and the tie cells of flops without reset)
+# at 58%: 569.76 x 638.82 um, 1,187 sites by 169 rows. A margin of 10 sites
+# and one row on each side keeps cells off the pins. The aspect lets the
+# top's width rule (four tiles and three 40 um channels, 160 um) and its
+# stack (592.72 um beside the tile) meet in a 2:1 outline.
+export DIE_AREA  = 0 0 579.36 646.38
+export CORE_AREA = 4.80 3.78 574.56 642.60
 
 export MAKE_TRACKS        = $(PROJECT_ROOT)/flow/lib/tracks.tcl
 export FASTROUTE_TCL      = $(PROJECT_ROOT)/flow/lib/fastroute.tcl

@@ -54,10 +54,10 @@ export LIB_FILES          = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.l
 # ----------------------------------------------------------------------------
 
 # Outline from the floorplan section of the specification: the tile row
-# (four tiles of 548.16 um, three 40 um channels, two margins) sets the
-# width, and the 2:1 rule the height, which exceeds the stack.
-export DIE_AREA  = 0 0 2380 1190
-export CORE_AREA = 4.80 3.78 2375.04 1186.02
+# (four tiles of 579.36 um, three 40 um channels, two margins) and the stack
+# beside the 646.38 um tile meet, and the 2:1 rule rounds both up.
+export DIE_AREA  = 0 0 2500 1250
+export CORE_AREA = 4.80 3.78 2495.04 1246.02
 
 export MAKE_TRACKS        = $(PROJECT_ROOT)/flow/lib/tracks.tcl
 export FASTROUTE_TCL      = $(PROJECT_ROOT)/flow/lib/fastroute.tcl

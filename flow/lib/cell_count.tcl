@@ -1,9 +1,10 @@
 # ============================================================================
-# cell_count.tcl   Cell counts and area of a synthesized netlist
+# cell_count.tcl   Cell counts and area of a flow database
 # ============================================================================
 
-# Run in the block's work folder with BLOCK set. ABC's buffers are counted
-# apart, since the floorplan removes them and the size rules leave them out.
+# Run in the block's work folder with BLOCK set, on the synthesized netlist
+# unless CELL_DB names another database of the results folder. ABC's
+# buffers are counted apart, since the size rules leave them out.
 
 set block_name $::env(BLOCK)
 set platform   $::env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -11,7 +12,11 @@ set results    results/ihp-sg13g2/$block_name/base
 
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
-read_db $results/1_synth.odb
+set database 1_synth.odb
+if {[info exists ::env(CELL_DB)]} {
+    set database $::env(CELL_DB)
+}
+read_db $results/$database
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

@@ -61,12 +61,18 @@ set written [open checks_$mode.sdc r]
 foreach line [split [read $written] \n] {
     if {![regexp {^(create_clock|set_case_analysis|set_input_delay|set_output_delay) .*get_ports \{([^\}]*)\}} \
             $line -> command ports]} continue
-    set kind $command
+    # write_sdc merges equal bounds into one line with neither flag, which
+    # then covers both.
+    set kinds [list $command]
     if {[regexp { -(min|max) } $line -> bound]} {
-        append kind " $bound"
+        set kinds [list "$command $bound"]
+    } elseif {$command in {set_input_delay set_output_delay}} {
+        set kinds [list "$command min" "$command max"]
     }
     foreach port $ports {
-        dict set covered $port $kind 1
+        foreach kind $kinds {
+            dict set covered $port $kind 1
+        }
     }
 }
 close $written
