@@ -61,6 +61,12 @@ step flow_tile make --no-print-directory ci-flow
 step floorplan_check make --no-print-directory check-floorplan
 step floorplan_check_fails make --no-print-directory check-floorplan-bad
 
+# Scan shift through every tile chain and four-state reset check
+step scan_shift make --no-print-directory scan-shift-bf_tile
+step scan_shift_fails make --no-print-directory scan-shift-bad
+step four_state make --no-print-directory four-state
+step four_state_fails make --no-print-directory four-state-bad
+
 # Constraints before routing
 step early_tile verdict build/ci/early_tile.log make --no-print-directory early-bf_tile
 step early_top verdict build/ci/early_top.log make --no-print-directory early-bf_top

@@ -15,13 +15,13 @@ sequencer, the AXI4-Lite register bus and the output collector.
 
 ![bf_top after global placement](runs/bf_top-place.png)
 
-The picture shows `bf_top` after global placement (2,380 x 1,190 um): the
+The picture shows `bf_top` after global placement (2,500 x 1,250 um): the
 eight sample buffers in pairs along the north, the four tile abstracts, and
 the two delay tables in the south band (run record
-`runs/2026-12-23-bf_top-place.rst`).
+`runs/2026-12-23-bf_top-place.rst`, made by `make picture-bf_top`).
 
 **Status: not signed off.** Both levels are synthesized and placed at the
-required clock. Neither level is routed yet, so no whole `signoff` run has
+required clock, and the tile has its clock tree. Neither level is routed yet, so no whole `signoff` run has
 been made, and every check that needs a routed database is listed in
 `signoff/pending`.
 
@@ -33,7 +33,7 @@ from its placed database with an ideal clock.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV | 7.1428 ns, WNS >= 0 at sign-off | tile +0.61 ns placed, -0.07 ns after the clock tree; top +0.29 ns placed (estimate) | `runs/2026-12-23-bf_tile-place.rst`, `runs/2026-12-23-bf_tile-cts.rst`, `runs/2026-12-23-bf_top-place.rst` |
+| Core clock, slow corner with 5% OCV | 7.1428 ns, WNS >= 0 at sign-off | tile +0.50 ns placed, +0.012 ns after the clock tree, -0.33 ns at global route; top +0.60 ns placed (estimate) | `runs/README.rst`, `runs/2026-12-23-bf_tile-refloorplan.rst`, `runs/2026-12-23-bf_top-place.rst` |
 | Placed slack target of the trial netlist | no worse than -0.36 ns | met at both levels | as above |
 | Throughput | one sum every 2 cycles | 2.0 cycles per sum | `signoff --only bench`, run `test=workload`, figure `bench_cycles_per_sum` |
 | Latency, buffer read to output | at most 13 cycles | 8 cycles, checked on every sum at port cycle c + 18 + 2t | specification 6.1, all bench runs |
@@ -41,8 +41,8 @@ from its placed database with an ideal clock.
 | Random sample-valid drops | 200 drops, bit-exact with the unbroken run, RTL and final netlist | RTL passes; final netlist not yet built | run `test=drops` |
 | Cells per tile | about 15,000 (limit 30,000) | 10,509 at synthesis (9,983 without ABC buffers) | `make synth-bf_tile` |
 | Cells at the top | about 13,000 (limit 26,000) | 3,843 at synthesis | `make synth-bf_top` |
-| Outline | 2:1, long edges north and south | 2,380 x 1,190 um | specification section 10 |
-| Tile start utilization | 58% | 58% of the synthesized cell area; 72% with tie cells and scan flops | `runs/2026-12-23-bf_tile-place.rst` |
+| Outline | 2:1, long edges north and south | 2,500 x 1,250 um | specification section 10 |
+| Tile start utilization | 58% | 58.0% of the core by the cells of the floorplan database (scan flops and tie cells in), 59.7% placed | floorplan check, `runs/2026-12-23-bf_tile-refloorplan.rst` |
 | Channels between tiles | at most 40 um | 39.84 um | specification 10.3 |
 | Clock insertion delay and skew | at most 5.1 ns and 0.6 ns | not measured (no top clock tree yet) | |
 | Static IR drop | 1.5% per level, 3% in all | not run | |
@@ -77,8 +77,10 @@ is required.
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the
 model tests, checks that the cases are current, compares the limits with the
 locked copies, runs `signoff` on design, bench, coverage and mutants at both
-levels, carries `bf_tile` through global placement with the floorplan check
-(and its check on a bad input), and runs `signoff --early` at both levels.
+levels, carries `bf_tile` through global placement with the floorplan check,
+runs the scan shift simulation through the tile's four chains and the
+four-state reset simulation of `bf_top` in Icarus (each also on a bad input,
+which must fail), and runs `signoff --early` at both levels.
 
 Flow stages run per block: `make synth-bf_tile`, `make place-bf_tile`,
 `make views-bf_tile`, `make place-bf_top`, and so on (`make help`). Outputs
@@ -100,9 +102,11 @@ results.
 * The table-port row of interface section 4.2 (a bus access against the
   first table read of a line) cannot be seen at the ports, so no testbench
   run checks it.
-* The tile's core is at 72% before placement and 78% after the clock tree,
-  because every flop without reset takes a tie cell and the scan flops are
-  larger. The 58% start applies to the synthesized cell area.
+* Every flop of the kit has a reset pin, so 1,860 tie cells (13,500 um2 per
+  tile) hold the reset pins of the flops without reset. They are counted in
+  the 58% start utilization.
+* The tile's setup slack at global route is -0.33 ns, and detailed routing
+  has not yet finished on a committed run.
 * The top is estimated at 13,000 cells in the requirements and synthesizes to
   3,843.
 * The top's own scan chains are not stitched, and their outputs are tied low.
