@@ -29,6 +29,8 @@ Date        Run                              Stage       WNS (ns)  TNS (ns)  Hol
 2026-12-23  bf_tile, 58% at the floorplan    clock tree  +0.012    0.00      +0.036    not run   none   229,014
 2026-12-23  bf_tile, 58% at the floorplan    global      -0.33     -16.65    n/a       0         none   not recorded
                                              route
+2026-12-23  bf_tile, first detailed route    detailed    not run   not run   not run   0         80     not recorded
+                                             route
 2026-12-23  bf_top, zone compare registered  placement   -1.50     -12.33    n/a       not run   none   not recorded
 2026-12-23  bf_top, table answer registered  placement   +0.60     0.00      n/a       not run   none   not recorded
 ==========  ===============================  ==========  ========  ========  ========  ========  =====  ============

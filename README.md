@@ -105,8 +105,9 @@ results.
 * Every flop of the kit has a reset pin, so 1,860 tie cells (13,500 um2 per
   tile) hold the reset pins of the flops without reset. They are counted in
   the 58% start utilization.
-* The tile's setup slack at global route is -0.33 ns, and detailed routing
-  has not yet finished on a committed run.
+* The tile's setup slack at global route is -0.33 ns, and its first detailed
+  routing was stopped unfinished with 80 violations, mostly on Metal2
+  (`runs/2026-12-23-bf_tile-route.rst`).
 * The top is estimated at 13,000 cells in the requirements and synthesizes to
   3,843.
 * The top's own scan chains are not stitched, and their outputs are tied low.
