@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk   Scan shift and four-state simulations
+# checks.mk   Scan shift, four-state, table port and tag checks
 # ============================================================================
 
 .PHONY: scan-shift-bf_tile scan-shift-bf_top scan-shift-bad four-state four-state-bad
@@ -45,6 +45,49 @@ four-state-bad:
 	fi
 	grep -E '^FOUR STATE FAIL: .*out_valid' $$log
 	echo "four-state-bad: the unknown out_valid was reported"
+
+# ============================================================================
+# Table port against the first table read of a line
+# ============================================================================
+
+.PHONY: table-meet table-meet-bad latency-tag-bad
+
+CHECK_CPUS ?= 11
+
+table-meet:
+	@TABLE_MEET_CPUS=$(CHECK_CPUS) bash tb/table_meet.sh
+
+# The monitor expects the bus access to win over an enabled line start. The
+# target passes only when the acq run fails on that expectation.
+table-meet-bad:
+	@log=build/table_meet/bad.log
+	mkdir -p build/table_meet
+	if TABLE_MEET_CPUS=$(CHECK_CPUS) bash tb/table_meet.sh bus_first > $$log 2>&1; then
+	    cat $$log
+	    echo "table-meet-bad: the check passed with the bus expected first"
+	    exit 1
+	fi
+	grep -E '^FAIL run test=acq: .*(was not performed|was acquired)' $$log
+	echo "table-meet-bad: the wrong order was reported"
+
+# The collector gives tiles 1 and 2 each other's tile number in a copy. The
+# target passes only when the latency monitor reports wrong tags in every run.
+latency-tag-bad:
+	@log=build/latency/tag_bad.log
+	mkdir -p build/latency
+	if LATENCY_CPUS=$(CHECK_CPUS) bash scripts/latency.sh swapped_tag > $$log 2>&1; then
+	    cat $$log
+	    echo "latency-tag-bad: the check passed with swapped tags"
+	    exit 1
+	fi
+	runs=$$(grep -E '^(PASS|FAIL) run ' $$log | cut -d: -f1 | sort -u | wc -l)
+	tagged=$$(grep -cE '^FAIL run [^:]*: [0-9]+ sums with the tag of another subarray' $$log || true)
+	if [ "$$runs" -eq 0 ] || [ "$$tagged" -ne "$$runs" ]; then
+	    cat $$log
+	    echo "latency-tag-bad: $$tagged of $$runs runs reported wrong tags"
+	    exit 1
+	fi
+	echo "latency-tag-bad: wrong tags were reported in all $$runs runs"
 
 # ============================================================================
 # Layout pictures for the run records

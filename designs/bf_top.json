@@ -74,7 +74,9 @@
       "+test=rst_reg",
       "+test=rst_both +seed=3",
       "+test=saturate",
-      "+test=carrier"
+      "+test=carrier",
+      "+test=testmode",
+      "+test=period"
     ]
   },
   "macros": [

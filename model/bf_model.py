@@ -109,7 +109,7 @@ class Beamformer:
     arbitrary values, which no sum may depend on.
     """
 
-    def __init__(self, elements, tables, zone_starts, power_up=None):
+    def __init__(self, elements, tables, zone_starts, power_up=None, gates_open=False):
         if elements not in (48, 64):
             raise ValueError(f"ELEMENTS must be 48 or 64, not {elements}")
         if len(tables) != 2 or any(len(table) != 256 for table in tables) or len(zone_starts) != 6:
@@ -126,6 +126,13 @@ class Beamformer:
         self.write_pointer = fill(3)
         self.pending = False
         self.acquired = False
+
+        # With test_mode high every clock gate is open, so each update is
+        # written to all accumulators of the lane, and the next element reads
+        # the value of the step before. This holds for steps in consecutive
+        # cycles only.
+        self.gates_open = gates_open
+        self.last_update = [0] * LANES
 
     def line_start(self):
         self.pending = True
@@ -164,9 +171,12 @@ class Beamformer:
             value = table_value(self.tables, lane, entry, slot)
             if period == 0:
                 accumulator = load(value)
+            elif self.gates_open:
+                accumulator = advance(self.last_update[lane], value)
             else:
                 accumulator = advance(self.accumulators[lane][slot], value)
             self.accumulators[lane][slot] = accumulator
+            self.last_update[lane] = accumulator
 
             delay = accumulator >> 17
             phase = accumulator >> 9 & 0xFF
@@ -186,9 +196,9 @@ class Beamformer:
                 for tile, (total_i, total_q) in enumerate(self.sums)]
 
 
-def line_sums(elements, tables, zone_starts, samples):
+def line_sums(elements, tables, zone_starts, samples, gates_open=False):
     """Sums of one acquired line, in output order, as (tag, I, Q)."""
-    block = Beamformer(elements, tables, zone_starts)
+    block = Beamformer(elements, tables, zone_starts, gates_open=gates_open)
     block.line_start()
     sums = []
     for word in samples:

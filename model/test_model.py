@@ -263,7 +263,7 @@ def test_round_half_up(monkeypatch, variant):
 # Single-element probes
 # ----------------------------------------------------------------------------
 
-def probe(tables, zones, periods, samples_of_period):
+def probe(tables, zones, periods, samples_of_period, gates_open=False):
     """Sums of tile 0 subarray 0, where only lane 0 slot 0 is nonzero.
 
     The buffers start with power-up contents, so a read from before the line
@@ -276,7 +276,7 @@ def probe(tables, zones, periods, samples_of_period):
             if slot == 0:
                 lanes[0] = samples_of_period(period)
             words.append(adc_word(lanes))
-    block = bf_model.Beamformer(ELEMENTS, tables, zones, power_up=random.Random(3))
+    block = bf_model.Beamformer(ELEMENTS, tables, zones, power_up=random.Random(3), gates_open=gates_open)
     block.line_start()
     sums = [value for word in words for value in block.step(word)]
     return [(i, q) for tag, i, q in sums if tag == 0]
@@ -314,6 +314,48 @@ def test_accumulator_wrap(monkeypatch, variant, start, increment):
             set_table_value(tables, 0, entry, 0, increment)
         accumulators = [(start * 16 + period * increment) % (1 << 20) for period in range(periods)]
         assert probe(tables, NO_ZONES, periods, samples_of_period) == expected_probe(accumulators, samples_of_period)
+
+    check(monkeypatch, variant, body)
+
+
+# ----------------------------------------------------------------------------
+# Open clock gates
+# ----------------------------------------------------------------------------
+
+def own_accumulator_step(self, word):
+    self.gates_open = False
+    return original_step(self, word)
+
+
+@variants(own=("Beamformer.step", own_accumulator_step))
+def test_open_gates(monkeypatch, variant):
+    # Every update is written to all accumulators of the lane, so slot 0
+    # continues from the value that slot S-1 left in the period before.
+    periods = 10
+    rng = random.Random(11)
+    starts = [rng.getrandbits(16) for _ in range(SLOTS)]
+    increments = [rng.randint(-9000, 9000) for _ in range(SLOTS)]
+
+    def samples_of_period(period):
+        return (90 - 7 * period, 35 + 3 * period)
+
+    def body():
+        tables = empty_tables()
+        for slot in range(SLOTS):
+            set_table_value(tables, 0, 0, slot, starts[slot])
+            set_table_value(tables, 0, 1, slot, increments[slot])
+        accumulators = []
+        value = 0
+        for period in range(periods):
+            for slot in range(SLOTS):
+                if period == 0:
+                    value = starts[slot] << 4
+                else:
+                    value = (value + increments[slot]) % (1 << 20)
+                if slot == 0:
+                    accumulators.append(value)
+        assert probe(tables, NO_ZONES, periods, samples_of_period, gates_open=True) == \
+            expected_probe(accumulators, samples_of_period)
 
     check(monkeypatch, variant, body)
 

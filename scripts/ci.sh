@@ -35,6 +35,28 @@ verdict() {
 
 mkdir -p build/ci
 
+# CPU sets
+# The function checks take the last five CPUs, or the upper half of a small
+# machine, and the flow the CPUs below them. On 15 CPUs this gives 10-14 for
+# the function checks, 0-7 for the tile and 8-10 for the top.
+cpu_count=$(nproc)
+function_cores=$(( cpu_count >= 10 ? 5 : (cpu_count + 1) / 2 ))
+function_first=$(( cpu_count - function_cores ))
+function_cpus=$function_first-$(( cpu_count - 1 ))
+tile_cores=$(( function_first > 8 ? 8 : function_first ))
+tile_cores=$(( tile_cores > 0 ? tile_cores : 1 ))
+top_last=$(( function_first < cpu_count - 1 ? function_first : cpu_count - 1 ))
+top_first=$(( top_last >= 2 ? top_last - 2 : 0 ))
+short_last=$(( function_first + 2 < cpu_count - 1 ? function_first + 2 : cpu_count - 1 ))
+
+export CPUS_bf_tile=0-$(( tile_cores - 1 ))
+export CORES_bf_tile=$tile_cores
+export CPUS_bf_top=$top_first-$top_last
+export CORES_bf_top=$(( top_last - top_first + 1 ))
+export SCAN_CPUS=$function_first-$short_last
+export FOUR_STATE_CPUS=$function_first-$short_last
+echo "CPUs: $cpu_count, function $function_cpus, tile $CPUS_bf_tile, top $CPUS_bf_top, simulations $SCAN_CPUS"
+
 # Model and cases
 export PYTHONDONTWRITEBYTECODE=1
 step model_tests python3 -m pytest -q -p no:cacheprovider model
@@ -47,8 +69,8 @@ step lock signoff lock
 function_checks() {
     local status=0
     for level in bf_tile bf_top; do
-        verdict build/ci/function_$level.log taskset -c 10-14 \
-            signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants -j 5 --out build/ci/function_$level \
+        verdict build/ci/function_$level.log taskset -c "$function_cpus" \
+            signoff run signoff/$level.toml --only lock,design,bench,coverage,mutants -j "$function_cores" --out build/ci/function_$level \
             > build/ci/function_$level.out 2>&1 || status=1
     done
     return $status
@@ -66,6 +88,13 @@ step scan_shift make --no-print-directory scan-shift-bf_tile
 step scan_shift_fails make --no-print-directory scan-shift-bad
 step four_state make --no-print-directory four-state
 step four_state_fails make --no-print-directory four-state-bad
+
+# Latency in the model's order and the table-port order of interface 4.2
+step latency make --no-print-directory latency TARGET_CPUS="$SCAN_CPUS"
+step latency_fails make --no-print-directory latency-bad TARGET_CPUS="$SCAN_CPUS"
+step latency_tag_fails make --no-print-directory latency-tag-bad CHECK_CPUS="$SCAN_CPUS"
+step table_meet make --no-print-directory table-meet CHECK_CPUS="$SCAN_CPUS"
+step table_meet_fails make --no-print-directory table-meet-bad CHECK_CPUS="$SCAN_CPUS"
 
 # Constraints before routing
 step early_tile verdict build/ci/early_tile.log make --no-print-directory early-bf_tile

@@ -3,15 +3,14 @@
 # latency.sh   Buffer read to output latency of bf_top
 # ============================================================================
 #
-# Usage: scripts/latency.sh [late_output]
+# Usage: scripts/latency.sh [late_output|swapped_tag]
 # With late_output the tile sums pass six more registers in a copy of the
-# collector, and the check must then fail.
+# collector, and with swapped_tag the collector gives the sums of tiles 1
+# and 2 each other's tile number. The check must then fail.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
 fault=${1:-}
-export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
-export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 cpus=${LATENCY_CPUS:-11}
 directory=build/latency/${fault:-rtl}
 start=$SECONDS
@@ -21,16 +20,15 @@ fail() {
     exit 1
 }
 
-for tool in verilator python3 taskset; do
+for tool in verilator python3 taskset timeout; do
     command -v $tool > /dev/null || fail "$tool not found"
 done
 rm -rf "$directory"
 mkdir -p "$directory"
 
-# RTL in the order of the design file
-mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("designs/bf_top.json"))["files"]))') \
-    || fail "no file list in designs/bf_top.json"
-[ "${#sources[@]}" -gt 0 ] || fail "no file list in designs/bf_top.json"
+# RTL, SRAM models and the clock gate
+source tb/monitor_build.sh
+monitor_sources $directory
 
 case "$fault" in
     "") ;;
@@ -65,28 +63,20 @@ EOF
         sources=("${sources[@]/#rtl\/bf_collector.sv/$copy}")
         echo "Fault: six more registers between the tile sums and the collector"
         ;;
+    swapped_tag)
+        copy=$directory/bf_collector.sv
+        sed -e "s/{2'(tile), hop_sub\[tile\]}/{2'((tile == 1) ? 2 : (tile == 2) ? 1 : tile), hop_sub[tile]}/" \
+            rtl/bf_collector.sv > $copy
+        [ "$(grep -c "2'((tile == 1) ? 2 : (tile == 2) ? 1 : tile)" $copy)" -eq 1 ] \
+            || fail "the tag merge was not found in rtl/bf_collector.sv"
+        sources=("${sources[@]/#rtl\/bf_collector.sv/$copy}")
+        echo "Fault: the sums of tiles 1 and 2 leave with each other's tile number"
+        ;;
     *) fail "unknown fault $fault" ;;
 esac
 
-# SRAM models of the kit and the clock gate from the Liberty
-models=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-for model in RM_IHPSG13_2P_256x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist \
-             RM_IHPSG13_2P_core_behavioral_bm_bist_ideal RM_IHPSG13_1P_core_behavioral_bm_bist; do
-    [ -f $models/$model.v ] || fail "$models/$model.v not found"
-    sources+=($models/$model.v)
-done
-liberty=$FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-python3 scripts/liberty_models.py "$liberty" $directory/clock_gate.v --cells sg13g2_slgcp_1 \
-    || fail "no clock gate model"
-
 # Bench with the monitor on top
-# The C++ is compiled without optimization, which builds three times faster
-# and still runs every case in about a second.
-taskset -c "$cpus" verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-    --timescale 1ns/1ps --top-module latency_monitor -Mdir $directory/obj -o latency \
-    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" -j 1 \
-    $directory/clock_gate.v "${sources[@]}" tb/bf_tb.sv tb/latency_monitor.sv \
-    > $directory/build.log 2>&1 || fail "the bench did not build ($directory/build.log)"
+monitor_build latency_monitor $directory "$cpus" tb/latency_monitor.sv
 
 # Runs of the bench that carry sums
 runs=(
@@ -99,6 +89,8 @@ runs=(
     "+test=rst_both +seed=3"
     "+test=saturate"
     "+test=carrier"
+    "+test=testmode"
+    "+test=period"
 )
 limit=13
 period=$(python3 -c 'import json; print(json.load(open("designs/bf_top.json"))["clocks"][0]["period_ns"])')
@@ -110,20 +102,20 @@ for run in "${runs[@]}"; do
     name=$(echo "${run//+/}" | tr ' ' ',')
     log=$directory/${name//=/_}.log
     read -ra arguments <<< "$run"
-    if ! taskset -c "$cpus" timeout 120 $directory/obj/latency "${arguments[@]}" +latency_limit=$limit +period_ns=$period > "$log" 2>&1; then
+    if ! taskset -c "$cpus" timeout 300 $directory/obj/monitor "${arguments[@]}" +latency_limit=$limit +period_ns=$period > "$log" 2>&1; then
         echo "FAIL run $name: the simulation stopped ($log)"
         failures=$((failures + 1))
         continue
     fi
 
-    counts=$(sed -n 's/^LATENCY reads \([0-9]*\), sums \([0-9]*\), matched \([0-9]*\), sums without a read \([0-9]*\), reads without a sum \([0-9]*\), cleared by reset [0-9]*$/\1 \2 \3 \4 \5/p' "$log")
+    counts=$(sed -n 's/^LATENCY reads \([0-9]*\), sums \([0-9]*\), matched \([0-9]*\), sums without a read \([0-9]*\), reads without a sum \([0-9]*\), wrong tag \([0-9]*\), lanes apart \([0-9]*\), cleared by reset [0-9]*$/\1 \2 \3 \4 \5 \6 \7/p' "$log")
     bench=$(sed -n 's/^sums expected [0-9]*, matched \([0-9]*\), cut .*/\1/p' "$log")
     if [ -z "$counts" ] || [ -z "$bench" ]; then
         echo "FAIL run $name: no count line from the monitor or the bench ($log)"
         failures=$((failures + 1))
         continue
     fi
-    read -r reads sums matched unmatched lost <<< "$counts"
+    read -r reads sums matched unmatched lost mistagged apart <<< "$counts"
     worst=$(sed -n 's/^LATENCY largest \([0-9]*\) cycles .*/\1/p' "$log")
 
     if [ "$matched" -eq 0 ] || [ -z "$worst" ]; then
@@ -137,6 +129,8 @@ for run in "${runs[@]}"; do
     [ "$matched" -eq "$sums" ] || problems+=("$matched of $sums sums matched, $unmatched without a read")
     [ "$matched" -ge "$bench" ] || problems+=("$matched sums matched, fewer than the $bench that the bench checked")
     [ "$lost" -eq 0 ] || problems+=("$lost reads of a last element without a sum")
+    [ "$mistagged" -eq 0 ] || problems+=("$mistagged sums with the tag of another subarray than their read")
+    [ "$apart" -eq 0 ] || problems+=("the lanes of a tile read apart $apart times")
     [ "$worst" -le "$limit" ] || problems+=("latency $worst cycles above the limit of $limit")
     grep -q '^BENCH PASS' "$log" || problems+=("the bench did not pass")
     grep -q '^LATENCY PASS' "$log" || problems+=("the monitor gave no pass")

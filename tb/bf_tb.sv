@@ -23,6 +23,8 @@ module bf_tb;
   localparam int          MAX_SUMS     = 1 << 16;
   localparam int          AXI_TIMEOUT  = 64;      // reg_clk cycles
   localparam int          MAX_MESSAGES = 60;
+  localparam int          LONG_ZONE    = 2048;    // zone 2 of the long line, the first period with bit 11
+  localparam int          LONG_AFTER   = 6;       // periods of the long line in zone 2
 
   localparam int          OKAY         = 0;
   localparam int          SLVERR       = 2;
@@ -321,6 +323,24 @@ module bf_tb;
   // Line model and stimulus
   // ==========================================================================
 
+  // The long line repeats the first period of its case line. Samples repeat
+  // every period and zone 1 adds nothing, so its period n gives the sums of
+  // case period min(n, Z - 1) before zone 2 and of Z + n - LONG_ZONE in it,
+  // where Z is the case's own start of zone 2.
+  logic long_line;
+
+  function automatic int case_index(int index);
+    return long_line ? index % SLOTS : index;
+  endfunction
+
+  function automatic int case_period(int period);
+    if (!long_line)
+      return period;
+    if (period >= LONG_ZONE)
+      return int'(zones[0]) + period - LONG_ZONE;
+    return (period < int'(zones[0])) ? period : int'(zones[0]) - 1;
+  endfunction
+
   function automatic port_t idle_port(logic start);
     port_t p;
     p.valid = 1'b0;
@@ -340,7 +360,7 @@ module bf_tb;
     port_t p;
     p.valid = 1'b1;
     p.start = start;
-    p.data  = samples[sample_base[line] + index];
+    p.data  = samples[sample_base[line] + case_index(index)];
     p.line  = line;
     p.index = index;
     stim_q.push_back(p);
@@ -362,7 +382,7 @@ module bf_tb;
         push_idle(drops[index]);
       p.valid = 1'b1;
       p.start = 1'b0;
-      p.data  = samples[sample_base[line] + index];
+      p.data  = samples[sample_base[line] + case_index(index)];
       p.line  = line;
       p.index = index;
       if (index == 0)
@@ -395,7 +415,7 @@ module bf_tb;
     slot = index % SLOTS;
     if (slot % 8 != 7)
       return;
-    period   = index / SLOTS;
+    period   = case_period(index / SLOTS);
     subarray = slot / 8;
     for (int tile = 0; tile < TILES; tile++) begin
       number = (period * SUBARRAYS + subarray) * TILES + tile;
@@ -1431,6 +1451,30 @@ module bf_tb;
   // acq: acquisition enable and disable, table and zone access while enabled
   // --------------------------------------------------------------------------
 
+  // The line is queued in the cycle after a reg_clk edge and the access
+  // starts delay cycles later, which moves its arrival at the table port
+  // across the line's first table read in steps of one clk cycle. A write
+  // stores the word that the table already holds.
+  localparam int MEET_SPAN = 12;
+
+  task automatic meet_line(int delay, int kind, int table_number, int number);
+    int          word;
+    int          half;
+    logic [12:0] address;
+
+    word    = 256 * table_number + (number * 53 + 7) % 256;
+    half    = (number / 4) % 2;
+    address = table_address(table_number, word % 256, half);
+    axi_next();
+    push_line(number % lines);
+    repeat (delay) @(negedge clk);
+    if (kind == 0)
+      read_reg(address);
+    else
+      write_reg(address, table_shadow[word][32*half +: 32]);
+    wait_drain();
+  endtask
+
   task automatic run_acq();
     int          inst;
     logic [12:0] probe_a;
@@ -1516,6 +1560,17 @@ module bf_tb;
     push_idle(8);
     push_line(6 % lines);
     wait_drain();
+
+    // table accesses against the first table read of a line, enabled and
+    // disabled
+    for (int enable = 1; enable >= 0; enable--) begin
+      set_acquisition(1'(enable));
+      repeat (ACQ_SETTLE) @(negedge clk);
+      for (int delay = 0; delay < MEET_SPAN; delay++)
+        for (int kind = 0; kind < 2; kind++)
+          for (int table_number = 0; table_number < 2; table_number++)
+            meet_line(delay, kind, table_number, delay * 4 + kind * 2 + table_number);
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -2113,6 +2168,44 @@ module bf_tb;
       fail("the carrier case has no steady period to check the coherent gain on");
   endtask
 
+  // --------------------------------------------------------------------------
+  // testmode: lines with every clock gate open
+  // --------------------------------------------------------------------------
+
+  // test_mode is high from power-up. Every accumulator then takes each
+  // update, and the case's sums follow that, so lines are played without a
+  // drop inside.
+  task automatic run_testmode();
+    if (test_mode !== 1'b1)
+      fail("test_mode is not high");
+    play_all_lines("testmode");
+  endtask
+
+  // --------------------------------------------------------------------------
+  // period: a line of more than 2,048 periods, zone 2 from period 2,048
+  // --------------------------------------------------------------------------
+
+  task automatic run_period();
+    int periods;
+
+    setup_case("period");
+    set_acquisition(1'b1);
+    push_idle(8);
+    push_line(0);
+    wait_drain();
+
+    set_acquisition(1'b0);
+    write_reg(ZONE_BASE, LONG_ZONE);
+    set_acquisition(1'b1);
+    periods   = LONG_ZONE + LONG_AFTER;
+    long_line = 1'b1;
+    push_idle(8);
+    push_line(0, LINE_GAP, 0, periods * SLOTS);
+    $display("period: line of %0d periods, zone 2 from period %0d", periods, LONG_ZONE);
+    wait_drain();
+    long_line = 1'b0;
+  endtask
+
   // ==========================================================================
   // Start and verdict
   // ==========================================================================
@@ -2199,6 +2292,7 @@ module bf_tb;
     accepts            = 0;
     last_release_cycle = 0;
     ctrl_shadow        = 1'b0;
+    long_line          = 1'b0;
     lines              = 0;
     case_name          = "none";
     foreach (zone_shadow[z])
@@ -2228,6 +2322,7 @@ module bf_tb;
       test = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    test_mode       = (test == "testmode");
     rng_state       = 32'h9E3779B9 ^ unsigned'(seed);
     watchdog_cycles = 120000;
 
@@ -2243,6 +2338,8 @@ module bf_tb;
       "rst_both":  run_rst_both();
       "saturate":  run_saturate();
       "carrier":   run_carrier();
+      "testmode":  run_testmode();
+      "period":    run_period();
       default:     fail({"unknown test ", test});
     endcase
     finish_run(test != "axi");

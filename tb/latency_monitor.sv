@@ -39,22 +39,28 @@ module latency_monitor;
   // Reads and sums
   // ==========================================================================
 
-  int edges;
-  int lane_reads [LANES][$];      // edges of the reads of slot 8j+7
-  int lane_tag   [LANES][$];
-  int reads;
-  int sums;
-  int matched;
-  int unmatched;
-  int lost;
-  int cleared;
-  int worst;
-  int best;
-  int worst_tag;
-  int worst_edge;
-  int histogram  [0:63];
-  int messages;
-  int limit;                      // clk edges, last buffer read to out_*
+  // Reads of a subarray's last element, one entry for both lanes of a tile
+  typedef struct {
+    int at;
+    int tag;
+  } read_t;
+
+  read_t last_reads[$];
+  int    edges;
+  int    reads;
+  int    sums;
+  int    matched;
+  int    unmatched;
+  int    mistagged;
+  int    apart;
+  int    cleared;
+  int    worst;
+  int    best;
+  int    worst_tag;
+  int    worst_edge;
+  int    histogram  [0:63];
+  int    messages;
+  int    limit;                   // clk edges, last buffer read to out_*
 
   initial begin
     if (!$value$plusargs("latency_limit=%d", limit))
@@ -64,7 +70,8 @@ module latency_monitor;
     sums       = 0;
     matched    = 0;
     unmatched  = 0;
-    lost       = 0;
+    mistagged  = 0;
+    apart      = 0;
     cleared    = 0;
     worst      = -1;
     best       = 1 << 30;
@@ -75,24 +82,35 @@ module latency_monitor;
       histogram[i] = 0;
   end
 
+  function automatic void report(string message);
+    if (messages < 10)
+      $display("LATENCY %s", message);
+    messages = messages + 1;
+  endfunction
+
   always @(posedge clk)
     edges = edges + 1;
 
   // Sample between edges. A request seen now is taken by the macro at the
   // next edge, and out_* seen now were written by the last edge.
   always @(negedge clk) begin
+    logic last_a;
+    logic last_b;
+
     if (clk_rst_n !== 1'b1) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        cleared = cleared + lane_reads[lane].size();
-        lane_reads[lane].delete();
-        lane_tag[lane].delete();
-      end
+      cleared = cleared + last_reads.size();
+      last_reads.delete();
     end
 
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (read_request[lane] === 1'b1 && read_slot[lane][2:0] == 3'd7) begin
-        lane_reads[lane].push_back(edges + 1);
-        lane_tag[lane].push_back(SUBARRAYS * (lane / 2) + int'(read_slot[lane][4:3]));
+    for (int tile = 0; tile < TILES; tile++) begin
+      last_a = read_request[2*tile] === 1'b1 && read_slot[2*tile][2:0] == 3'd7;
+      last_b = read_request[2*tile+1] === 1'b1 && read_slot[2*tile+1][2:0] == 3'd7;
+      if (last_a != last_b || (last_a && read_slot[2*tile] != read_slot[2*tile+1])) begin
+        report($sformatf("tile %0d: the lanes read slots %0d and %0d at edge %0d", tile, read_slot[2*tile],
+                         read_slot[2*tile+1], edges + 1));
+        apart = apart + 1;
+      end else if (last_a) begin
+        last_reads.push_back('{at: edges + 1, tag: SUBARRAYS * tile + int'(read_slot[2*tile][4:3])});
         reads = reads + 1;
       end
     end
@@ -103,50 +121,28 @@ module latency_monitor;
     end
   end
 
-  // The sum of tag {t, j} is matched to the oldest read of slot 8j+7 in each
-  // lane of tile t. A lane whose oldest read carries another tag holds a
-  // read whose sum never came, which counts against the run as lost.
-  // Sums keep the order of their reads within a tile, so the match holds
-  // for any latency.
+  // Reads of last elements come in the model's order of sums (period, then
+  // subarray, then tile), because tile t reads 2t cycles after tile 0 and
+  // groups are at least 8 cycles apart. Each sum is therefore matched to the
+  // oldest read, and its tag must be the tag of that read.
   task automatic match_sum(int tag);
-    int tile;
-    int subarray;
-    int last;
-    int latency;
-    bit found;
+    read_t oldest;
+    int    latency;
 
-    tile     = tag / SUBARRAYS;
-    subarray = tag % SUBARRAYS;
-    last     = -1;
-    found    = 1'b1;
-    for (int lane = 2 * tile; lane < 2 * tile + 2; lane++) begin
-      while (lane_tag[lane].size() > 0 && lane_tag[lane][0] != tag) begin
-        if (messages < 10)
-          $display("LATENCY lane %0d: read of tag %0d at edge %0d has no sum", lane, lane_tag[lane][0],
-                   lane_reads[lane][0]);
-        messages = messages + 1;
-        lost     = lost + 1;
-        void'(lane_tag[lane].pop_front());
-        void'(lane_reads[lane].pop_front());
-      end
-      if (lane_tag[lane].size() == 0 || lane_reads[lane][0] > edges) begin
-        found = 1'b0;
-      end else begin
-        void'(lane_tag[lane].pop_front());
-        last = (lane_reads[lane][0] > last) ? lane_reads[lane][0] : last;
-        void'(lane_reads[lane].pop_front());
-      end
-    end
-
-    if (!found) begin
-      if (messages < 10)
-        $display("LATENCY sum of tile %0d subarray %0d at edge %0d has no read", tile, subarray, edges);
-      messages  = messages + 1;
+    if (last_reads.size() == 0 || last_reads[0].at > edges) begin
+      report($sformatf("sum of tile %0d subarray %0d at edge %0d has no read", tag / SUBARRAYS, tag % SUBARRAYS,
+                       edges));
       unmatched = unmatched + 1;
       return;
     end
+    oldest = last_reads.pop_front();
+    if (tag != oldest.tag) begin
+      report($sformatf("sum at edge %0d has tag %0d, the read of edge %0d is of tag %0d", edges, tag, oldest.at,
+                       oldest.tag));
+      mistagged = mistagged + 1;
+    end
 
-    latency = edges - last;
+    latency = edges - oldest.at;
     matched = matched + 1;
     if (latency >= 0 && latency < 64)
       histogram[latency] = histogram[latency] + 1;
@@ -154,7 +150,7 @@ module latency_monitor;
       best = latency;
     if (latency > worst) begin
       worst      = latency;
-      worst_tag  = tag;
+      worst_tag  = oldest.tag;
       worst_edge = edges;
     end
   endtask
@@ -164,13 +160,8 @@ module latency_monitor;
   // ==========================================================================
 
   final begin
-    int left;
-
-    left = 0;
-    for (int lane = 0; lane < LANES; lane++)
-      left = left + lane_reads[lane].size();
-    $display("LATENCY reads %0d, sums %0d, matched %0d, sums without a read %0d, reads without a sum %0d, cleared by reset %0d",
-             reads, sums, matched, unmatched, lost + left, cleared);
+    $display("LATENCY reads %0d, sums %0d, matched %0d, sums without a read %0d, reads without a sum %0d, wrong tag %0d, lanes apart %0d, cleared by reset %0d",
+             reads, sums, matched, unmatched, last_reads.size(), mistagged, apart, cleared);
     for (int latency = 0; latency < 64; latency++)
       if (histogram[latency] > 0)
         $display("LATENCY %0d cycles: %0d sums", latency, histogram[latency]);
@@ -184,8 +175,12 @@ module latency_monitor;
       $display("LATENCY FAIL: no sum was matched to its buffer read");
     else if (matched < sums)
       $display("LATENCY FAIL: %0d of %0d sums matched to their buffer reads", matched, sums);
-    else if (lost + left > 0)
-      $display("LATENCY FAIL: %0d buffer reads of a last element without a sum", lost + left);
+    else if (last_reads.size() > 0)
+      $display("LATENCY FAIL: %0d buffer reads of a last element without a sum", last_reads.size());
+    else if (mistagged > 0)
+      $display("LATENCY FAIL: %0d sums with the tag of another subarray", mistagged);
+    else if (apart > 0)
+      $display("LATENCY FAIL: the two lanes of a tile read apart %0d times", apart);
     else if (worst > limit)
       $display("LATENCY FAIL: %0d cycles from buffer read to output, at most %0d", worst, limit);
     else

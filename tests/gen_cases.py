@@ -45,8 +45,8 @@ def sum_word(tag, i, q):
     return tag << 32 | (i & 0xFFFF) << 16 | (q & 0xFFFF)
 
 
-def write_case(case, elements, tables, zones, lines):
-    sums = [line_sums(elements, tables, zones, line) for line in lines]
+def write_case(case, elements, tables, zones, lines, gates_open=False):
+    sums = [line_sums(elements, tables, zones, line, gates_open) for line in lines]
     directory = CASES / case
     directory.mkdir(parents=True, exist_ok=True)
 
@@ -240,12 +240,74 @@ def carrier_case(elements):
         require(15 < gain < 17, f"carrier: gain {gain:.2f} on tag {tag}")
 
 
+# ----------------------------------------------------------------------------
+# Test mode
+# ----------------------------------------------------------------------------
+
+def test_mode_case(elements):
+    # Sums with every clock gate open, for lines played without a drop
+    shapes = [(10, 0), (8, 21)]
+    lines = random_lines(elements, 1006, shapes)
+    tables = main_tables(elements)
+    sums = write_case("testmode", elements, tables, MAIN_ZONES, lines, gates_open=True)
+    for line, expected in zip(lines, sums):
+        closed = line_sums(elements, tables, MAIN_ZONES, line)
+        differ = {tag for (tag, i, q), other in zip(expected, closed) if (tag, i, q) != other}
+        require(len(differ) == 4 * (elements // 16), f"testmode: open gates change the sums of {len(differ)} tags only")
+
+
+# ----------------------------------------------------------------------------
+# Period count beyond 2,048
+# ----------------------------------------------------------------------------
+
+# The bench plays a line of LONG_ZONE + LONG_AFTER periods with zone 2 from
+# period LONG_ZONE. Samples repeat every period and zone 1 adds nothing, so
+# period n of that line gives the sums of period min(n, PERIOD_ZONE - 1) of
+# the case line before zone 2, and of period PERIOD_ZONE + n - LONG_ZONE from
+# it on. LONG_ZONE and LONG_AFTER are repeated in the bench, which reads
+# PERIOD_ZONE from the case.
+PERIOD_ZONE = 8
+LONG_ZONE = 2048
+LONG_AFTER = 6
+
+
+def long_period(period):
+    if period >= LONG_ZONE:
+        return PERIOD_ZONE + period - LONG_ZONE
+    return min(period, PERIOD_ZONE - 1)
+
+
+def period_case(elements):
+    rng = random.Random(1007)
+    slots = elements // 2
+    tables = empty_tables()
+    for lane in range(8):
+        for slot in range(32):
+            set_table_value(tables, lane, 0, slot, rng.getrandbits(16))
+            set_table_value(tables, lane, 2, slot, rng.choice((-1, 1)) * rng.randint(2000, 30000))
+            for entry in range(3, 8):
+                set_table_value(tables, lane, entry, slot, rng.getrandbits(16))
+    zones = [PERIOD_ZONE] + [0xFFFF] * 5
+    period = [rng.getrandbits(128) for _ in range(slots)]
+    line = period * (PERIOD_ZONE + LONG_AFTER)
+    sums = write_case("period", elements, tables, zones, [line])[0]
+
+    group = 4 * (elements // 16)
+    require(sums[(PERIOD_ZONE - 1) * group:PERIOD_ZONE * group] != sums[PERIOD_ZONE * group:(PERIOD_ZONE + 1) * group],
+            "period: zone 2 does not change the sums")
+    long_line = line_sums(elements, tables, [LONG_ZONE] + [0xFFFF] * 5, period * (LONG_ZONE + LONG_AFTER))
+    mapped = [sums[long_period(number // group) * group + number % group] for number in range(len(long_line))]
+    require(long_line == mapped, "period: the long line does not repeat the case line")
+
+
 def main():
     elements = read_elements()
     main_case(elements)
     short_case(elements)
     saturate_case(elements)
     carrier_case(elements)
+    test_mode_case(elements)
+    period_case(elements)
 
 
 if __name__ == "__main__":
