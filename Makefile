@@ -215,6 +215,8 @@ ci:
 include $(ROOT)/checks.mk
 include $(ROOT)/scripts/targets.mk
 include $(ROOT)/scripts/flat_timing.mk
+include $(ROOT)/scripts/handoff.mk
+include $(ROOT)/scripts/antenna.mk
 
 # ============================================================================
 # Help
@@ -229,8 +231,10 @@ help:
 	@echo "  ci-flow check-floorplan check-floorplan-bad early-bf_tile early-bf_top"
 	@echo "  check-floorplan-top check-floorplan-top-bad latency latency-bad"
 	@echo "  flat-timing flat-timing-bad scan-shift-BLOCK scan-shift-bad four-state four-state-bad"
-	@echo "  cases cases-check ci power-sources"
+	@echo "  cases cases-check ci power-sources table-meet table-meet-bad latency-tag-bad"
+	@echo "  antenna-strict antenna-strict-bad   antennas of the merged top GDS, diodes per layer"
 	@echo "  signoff   both levels to GDS, both sign-off runs and every check above"
+	@echo "  handoff   GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff/"
 	@echo "Outputs under build/flow/BLOCK/:"
 	@echo "  synth.v placed.odb final.odb final.gds final.v views/"
 

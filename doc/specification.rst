@@ -587,18 +587,40 @@ Ports                                      Edge    Range
 The placer tends to fill the strips in front of SRAM pins with logic, after
 which global routing overflows at their mouths. Each SRAM therefore gets a
 placement blockage of 10 um in front of its pin edge over its whole width.
-In front of the sample buffers the next 50 um are held to 40% placement
-density. In front of the delay tables the rest of strip P2 stays open,
-because the legalizer treats a partial blockage as closed and the table
-ports' and feeds' logic must sit near the tables' pins. The rows of strip S
-under the tables get soft blockages, since logic placed there reached the
-tables' pins only across the tables. The tie cells of the tables' unused
-and BIST pins are moved after global placement to the row under the tiles,
-straight above their pins. The tiles' abstract
-blocks every routing layer up to Metal5, so the three channels and the two
-margins beside the tile row are the only paths from north to south. They get
-soft blockages, which keep the global placer out and leave them to buffers.
-Rows are cut under every macro.
+Nothing deeper is blocked, because the legalizer treats a partial blockage
+as closed, and the feeders', table ports' and feeds' logic must sit near
+the SRAM pins. The rows of strip S under the tables get soft blockages,
+since logic placed there reached the tables' pins only across the tables.
+The tie cells of every SRAM's unused and BIST pins are moved after global
+placement straight out from their pins: 12 um past a sample buffer's pin
+edge, and to the row under the tiles for a delay table.
+
+The tiles' abstract closes Metal1 to Metal4 over the whole tile. Metal5 is
+open between the tile's supply straps, which are pins of the abstract,
+except in a band of 10 um along the south and north edges, where the pins
+are. Without the bands the router ran Metal5 wires over the pin edges that
+the detailed router could reach only by wrong-way jogs. The global router
+closes every layer over a block whatever its abstract says, so the top's
+routing step types the tile as a cover for each call of the global router
+(``flow/bf_top/route.tcl``), and the top's long east-west buses run on
+Metal5 over the tiles. The SRAMs stay blocks, because as covers they opened
+the gaps between their Metal4 supply bars to the global router, where the
+detailed router then left shorts.
+
+The three channels and the two margins beside the tile row remain the only
+paths from north to south on the vertical layers. They get soft blockages,
+which keep the global placer out and leave them to buffers. Rows are cut
+under every macro.
+
+The tiles' abstract carries no antenna values, so the top's antenna check
+sees neither the gates behind a tile input nor the driver behind a tile
+output. Before global routing an antenna diode (``sg13g2_antennanp``) is
+placed beside every tile input and beside every gate of the top that a
+tile output drives. The flow's antenna repair after global routing routes
+the nets of its new diodes again, and that route did not end on this top,
+so diodes are also placed ahead of the first route beside every gate on a
+net whose bounding box is longer than 200 um and beside every gate on an
+input port's net.
 
 10.6 Power grid
 ---------------
@@ -646,6 +668,13 @@ up the nearest channel and across to a tap in each region of registers
 tile's clock pin have taps of their own. The tree builder makes only the
 local trees under the taps, and every tap is then padded with buffers
 until all groups reach the latest one (``flow/bf_top/clock.tcl``). A tile
-counts with its mean insertion, which the tile's views record at each
-corner, and the SRAM clock pins are scheduled 0.2 ns early. ``reg_clk``
-gets the same structure and is padded to the same arrival as ``clk``.
+counts with its mean insertion at the slow corner, which the tile's views
+record from an extraction made as sign-off makes it (max RC at the slow
+corner) with the slew of the top's tap (0.12 ns) at the tile's clock pin.
+With nominal parasitics and an ideal clock pin the figure read 0.72 ns
+against 1.03 ns, and the tiles' registers came out 0.27 to 0.38 ns after
+the top's in flat timing. The SRAM clock pins are scheduled 0.2 ns early.
+A local tree whose root buffer drives more than the kit's fanout limit of
+8 is split by position behind buffers of its own before the balance.
+``reg_clk`` gets the same structure and is padded to the same arrival as
+``clk``.

@@ -58,6 +58,11 @@ step four_state make_step four-state
 step four_state_fails make_step four-state-bad
 step latency make_step latency
 step latency_fails make_step latency-bad
+step latency_tag_fails make_step latency-tag-bad
+step table_meet make_step table-meet
+step table_meet_fails make_step table-meet-bad
+step antenna_strict make_step antenna-strict
+step antenna_strict_fails make_step antenna-strict-bad
 step floorplan_tile make_step check-floorplan
 step floorplan_tile_fails make_step check-floorplan-bad
 step floorplan_top make_step check-floorplan-top

@@ -21,3 +21,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 40.0               # scan shift, 25 MHz
 uncertainty_ns = [0.05, 0.21]
+
+# Outline at RTL freeze: 579.36 x 646.38 um, 58% start utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 374487

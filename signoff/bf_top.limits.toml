@@ -66,3 +66,10 @@ load_ff = 20
 [[goal]]
 figure = "bench_cycles_per_sum"
 max = 2.0
+
+# Outline at RTL freeze: 2,500 x 1,250 um, from tiles at 58% start
+# utilization, channels of at most 40 um and the 2:1 rule
+
+[[goal]]
+figure = "die_area_um2"
+max = 3125000

@@ -5,6 +5,71 @@
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 
+# ============================================================================
+# Fanout of the local trees
+# ============================================================================
+
+# The tree builder gave the root buffers of two reg_clk taps 16 loads,
+# against the kit's limit of 8. Such loads are split by position into
+# groups of at most 8, each behind a buffer of its own, before the taps
+# are balanced.
+set ::fanout_limit 8
+
+proc split_clock_net {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $x $y $iterm]
+        }
+    }
+    set groups [expr {([llength $loads] + $::fanout_limit - 1) / $::fanout_limit}]
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    set loads [lsort -integer -index 0 $loads]
+    set block [ord::get_db_block]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $loads [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set sum_x 0
+        set sum_y 0
+        foreach member $members {
+            lassign $member x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set name [$net getName]_split_$group
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+        $inst setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+        $inst setPlacementStatus PLACED
+        set output [odb::dbNet_create $block ${name}_net]
+        $output setSigType CLOCK
+        foreach member $members {
+            set iterm [lindex $member 2]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        [$inst findITerm A] connect $net
+        [$inst findITerm X] connect $output
+    }
+    puts "clock_tree: [$net getName] split into $groups nets"
+}
+
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    if {$loads > $::fanout_limit} {
+        split_clock_net $net
+    }
+}
+
+# ============================================================================
+# Tap balance
+# ============================================================================
+
 # Mean insertion inside the tile, written with its slow view
 set channel [open $::env(TILE_VIEWS)/bf_tile_slow_clock.txt r]
 if {![regexp {insertion_ns\s+(\S+)} [read $channel] -> ::tile_insertion]} {

@@ -18,7 +18,6 @@
 set ::tree_buffer   sg13g2_buf_8
 set ::delay_buffer  sg13g2_buf_4
 set ::repeater_step 250.0
-set ::corridor_y    204.12
 set ::hub_fanout    6
 set ::region_width  250.0
 
@@ -187,6 +186,9 @@ set tile_insts [tiles]
 set first_box  [[lindex $tile_insts 0] getBBox]
 set ::tile_top    [um [$first_box yMax]]
 set ::tile_bottom [um [$first_box yMin]]
+
+# The corridor runs in the free rows just under the tiles.
+set ::corridor_y [expr {$::tile_bottom - 5.46}]
 set ::channels {}
 foreach west [lrange $tile_insts 0 end-1] east [lrange $tile_insts 1 end] {
     lappend ::channels [um [expr {([[$west getBBox] xMax] + [[$east getBBox] xMin]) / 2}]]

@@ -83,9 +83,7 @@ export PLACE_DENSITY         = 0.50
 export TNS_END_PERCENT       = 100
 export POST_GLOBAL_PLACE_TCL = $(BLOCK_DIR)/place.tcl
 
-# Timing-driven placement stopped in its repair step with the scan enable
-# free (RSZ-2008 on the input buffer of a 1,900-load net).
-export GPL_TIMING_DRIVEN     = 0
+export GPL_TIMING_DRIVEN     = 1
 
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/supplies.tcl
 
@@ -102,24 +100,22 @@ export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
 export TOP_SDC                = $(BLOCK_DIR)/func.sdc
 export HOLD_SLACK_MARGIN      = 0.05
 
+# The flow's parasitics are nominal, and sign-off's slow corner has max RC.
+export SETUP_SLACK_MARGIN     = 0.20
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-# The first pass goes to the GDS with whatever overflow and violations are
-# left, so that every miss is seen at sign-off. The router stops after a
-# bounded number of rounds.
-export GLOBAL_ROUTE_ARGS           = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
-export DETAILED_ROUTE_END_ITERATION = 12
-export PRE_GLOBAL_ROUTE_TCL        = $(BLOCK_DIR)/route.tcl
+# Antenna diodes at the tile edges (route.tcl) before the first route
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
+export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
 
-# The incremental global route after the repair at this stage ran for over
-# 18 minutes without an end on the first top (98 buffers in 79 nets), so
-# the top goes to detailed routing with the repair of the clock-tree stage.
-export SKIP_INCREMENTAL_REPAIR     = 1
-
-# Antenna repair stalled in the same incremental route after it placed 233
-# diodes, so this pass leaves the antennas to sign-off's check.
+# The flow's antenna repair routes the nets of its new diodes again in the
+# global router, and that incremental route ran for over five minutes at
+# full load without an end in every attempt here. The diodes are placed
+# ahead of the first route instead (route.tcl), and the antennas are judged
+# at sign-off.
 export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 

@@ -189,9 +189,10 @@ place_pins -hor_layers Metal3 -ver_layers Metal2
 # Keep-outs
 # ============================================================================
 
-# In front of every sample buffer's pin edge the first 10 um stay free and
-# the rest of the strip is held to 40% density, so that the pins can be
-# reached.
+# In front of every SRAM's pin edge the first 10 um stay free. A deeper
+# band held to a low density is treated as closed by the legalizer, which
+# pushed the table ports', feeds' and feeders' logic and the tie cells away
+# from the pins they serve.
 proc pin_keep_out {inst depth} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set box [$inst getBBox]
@@ -199,28 +200,15 @@ proc pin_keep_out {inst depth} {
     set x1 [expr {double([$box xMax]) / $dbu}]
     if {[$inst getOrient] eq "MX"} {
         set edge [expr {double([$box yMax]) / $dbu}]
-        set near [expr {$edge + 10}]
-        set far  [expr {$edge + $depth}]
+        set near [expr {$edge + $depth}]
     } else {
         set edge [expr {double([$box yMin]) / $dbu}]
-        set near [expr {$edge - 10}]
-        set far  [expr {$edge - $depth}]
+        set near [expr {$edge - $depth}]
     }
     create_blockage -region [list $x0 [expr {min($edge, $near)}] $x1 [expr {max($edge, $near)}]]
-    if {$depth > 10} {
-        create_blockage -region [list $x0 [expr {min($near, $far)}] $x1 [expr {max($near, $far)}]] \
-            -max_density 40
-    }
 }
 
-foreach inst $buffers {
-    pin_keep_out $inst $pin_strip
-}
-
-# Above the delay tables only the first 10 um stay free. The legalizer
-# treats a partial blockage as closed, so the table ports' and feeds' logic
-# had no room near the tables' pins and the strip's wires overflowed.
-foreach inst $tables {
+foreach inst [concat $buffers $tables] {
     pin_keep_out $inst 10
 }
 

@@ -90,6 +90,14 @@ set_input_delay {*}$core_outside -min 0.0 $core_scan_in
 set_output_delay {*}$core_outside -max $test_share $core_scan_out
 set_output_delay {*}$core_outside -min 0.0 $core_scan_out
 
+# With scan_en free in the flow, its 1,900 loads took the worst setup
+# paths of placement and repair at half a period. It never switches in this
+# mode (sign-off holds it) and has 40 ns in shift, so the flow gives it the
+# whole period.
+if {[info exists ::env(FLOW_SCAN_FREE)]} {
+    set_input_delay {*}$core_outside -max 0.0 [get_ports scan_en]
+}
+
 # The last chain runs on reg_clk.
 set_input_delay {*}$register_outside -max $test_share $register_scan_in
 set_input_delay {*}$register_outside -min 0.0 $register_scan_in

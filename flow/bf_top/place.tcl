@@ -4,17 +4,29 @@
 
 source $::project_root/flow/lib/top_stitch.tcl
 
-# Tie cells of the delay tables' BIST and unused pins
-# The placer put them in the rows under the tables, so that every tie
-# crossed a table to reach its pin on the north edge, which took most of
-# the global-route overflow. They move to the free rows between the pin
-# strip and the tiles, straight above their pins.
+# Tie cells of the SRAMs' BIST and unused pins
+# The placer put them beside the macros, so that every tie went round a
+# macro to reach its pin, which took most of the global-route overflow.
+# They move straight out from their pins: the sample buffers' just past
+# the 10 um keep-out, the delay tables' to the second row under the tiles.
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set tile_bottom [[[$block findInst u_tile0] getBBox] yMin]
 set moved 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "RM_IHPSG13_1P_256x64_c2_bm_bist"} continue
-    set tie_y [expr {[[$inst getBBox] yMax] + 61.4 * $dbu}]
+    set master [[$inst getMaster] getName]
+    set box [$inst getBBox]
+    if {$master eq "RM_IHPSG13_1P_256x64_c2_bm_bist"} {
+        set tie_y [expr {round($tile_bottom - 7.56 * $dbu)}]
+    } elseif {$master eq "RM_IHPSG13_2P_256x16_c2_bm_bist"} {
+        if {[$inst getOrient] eq "MX"} {
+            set tie_y [expr {round([$box yMax] + 12.0 * $dbu)}]
+        } else {
+            set tie_y [expr {round([$box yMin] - 12.0 * $dbu)}]
+        }
+    } else {
+        continue
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
@@ -23,8 +35,8 @@ foreach inst [$block getInsts] {
         set tie [$driver getInst]
         if {![string match sg13g2_tie* [[$tie getMaster] getName]]} continue
         lassign [$iterm getAvgXY] found x y
-        $tie setLocation $x [expr {round($tie_y)}]
+        $tie setLocation $x $tie_y
         incr moved
     }
 }
-puts "place: $moved tie cells of the delay tables moved above their pins"
+puts "place: $moved tie cells of the SRAMs moved out from their pins"

@@ -20,6 +20,28 @@ read_db $::env(VIEWS_DB)
 
 if {$corner eq "lef"} {
     write_abstract_lef -bloat_occupied_layers views/$block_name.lef
+
+    # The level uses Metal5 only for its supply straps, which are pins of
+    # the abstract. The bloated obstruction would close Metal5 over the
+    # whole level, so it is cut down to a band of 10 um along the south and
+    # north edges, where the pins are, and the top can route across the
+    # level between the straps. Without the bands the top's router ran
+    # Metal5 wires over the pin edge that it could reach only by wrong-way
+    # jogs (over 100 Metal5 shorts).
+    set channel [open views/$block_name.lef r]
+    set text [read $channel]
+    close $channel
+    set pattern {\n    LAYER Metal5 ;\n     RECT  0 0 (\S+) (\S+) ;}
+    if {![regexp $pattern $text -> right top]} {
+        error "views: expected one Metal5 obstruction over the whole of $block_name"
+    }
+    set band 10.0
+    set bands [format "\n    LAYER Metal5 ;\n     RECT  0 0 %s %.2f ;\n     RECT  0 %.2f %s %s ;" \
+        $right $band [expr {$top - $band}] $right $top]
+    regsub $pattern $text $bands text
+    set channel [open views/$block_name.lef w]
+    puts -nonewline $channel $text
+    close $channel
     exit
 }
 
@@ -30,8 +52,7 @@ set ::timing_views 1
 read_sdc $::env(PROJECT_ROOT)/flow/$block_name/func.sdc
 source $platform/setRC.tcl
 
-# A routed level is extracted and its tree propagated; a placed one has
-# estimated wires and an ideal clock.
+# Routed or placed level
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -39,9 +60,33 @@ foreach net [[ord::get_db_block] getNets] {
         break
     }
 }
+# A routed level is extracted as sign-off extracts it, with the cut resistances
+# of the technology LEF and the capacitance scaled to the corner's RC
+# (max RC at slow, min RC at fast), and its tree is propagated. A placed
+# level has estimated wires and an ideal clock. With the nominal extraction the tile's
+# insertion read 0.72 ns at slow, against 0.96 ns with sign-off's
+# parasitics, and the top's taps were balanced to the smaller figure.
+set capacitance_scale {slow 1.12 typ 1.00 fast 0.88}
+set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
 if {$routed} {
+    dict for {layer ohms} $cut_resistance {
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+    set spef views/${block_name}_$corner.spef
+    write_spef $spef
+    set channel [open $spef r]
+    set text [read $channel]
+    close $channel
+    set unit [format "*C_UNIT %.2f PF" [dict get $capacitance_scale $corner]]
+    if {[regsub -line {^\*C_UNIT 1 PF$} $text $unit text] != 1} {
+        error "views: no capacitance unit of 1 PF in $spef"
+    }
+    set channel [open $spef w]
+    puts -nonewline $channel $text
+    close $channel
+    read_spef $spef
     set_propagated_clock [all_clocks]
 } else {
     estimate_parasitics -placement
@@ -50,15 +95,19 @@ if {$routed} {
 # The model would otherwise count the source latency into every arc.
 set_clock_latency -source 0 [all_clocks]
 
+report_worst_slack -max
+report_worst_slack -min
+write_timing_model -library_name ${block_name}_$corner -cell_name $block_name \
+    views/${block_name}_$corner.lib
+
 # Mean clock insertion from the clock pin to the registers, which the top's
-# tree allows for at the tile's clock pin. A placed level has no tree yet.
+# tree allows for at the tile's clock pin. The pin gets the slew of the
+# top's tap buffer (0.12 ns at slow in flat timing), after the timing
+# model is written, so that the model's arcs keep their own input slew. A
+# placed level has no tree yet.
+set_input_transition 0.12 [get_ports clk]
 set insertion [expr {$routed ? [mean_clock_arrival clk] : 0.0}]
 set channel [open views/${block_name}_${corner}_clock.txt w]
 puts $channel [format "insertion_ns %.4f" $insertion]
 close $channel
 puts [format "Mean clock insertion at $corner: %.3f ns" $insertion]
-
-report_worst_slack -max
-report_worst_slack -min
-write_timing_model -library_name ${block_name}_$corner -cell_name $block_name \
-    views/${block_name}_$corner.lib

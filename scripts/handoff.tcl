@@ -1,0 +1,59 @@
+# ============================================================================
+# handoff.tcl   One hand-off view of a final database
+# ============================================================================
+
+set step   $::env(HANDOFF_STEP)
+set block  $::env(HANDOFF_BLOCK)
+set output $::env(HANDOFF_OUT)
+
+proc fail {text} {
+    puts "HANDOFF FAIL: $text"
+    exit 1
+}
+
+switch -- $step {
+    netlist {
+        read_db $::env(HANDOFF_DB)
+        write_verilog -include_pwr_gnd $output/${block}_pg.v
+    }
+
+    spef {
+        read_db $::env(HANDOFF_DB)
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
+        write_spef $output/$::env(HANDOFF_SPEF)
+    }
+
+    lef {
+        read_db $::env(HANDOFF_DB)
+        write_abstract_lef -bloat_occupied_layers $output/$block.lef
+    }
+
+    liberty {
+        # Macro timing of the same corner, read ahead of the database
+        foreach library $::env(HANDOFF_LIBS) {
+            read_liberty $library
+        }
+
+        # The top's SDC sets a driver on every input, and write_timing_model
+        # would count that driver into every arc. It is left out while the
+        # SDC is read, as the tile's SDC does for its own views.
+        rename ::set_driving_cell ::handoff_set_driving_cell
+        proc ::set_driving_cell {args} {}
+
+        set ::env(BLOCK)        $block
+        set ::env(VIEWS_DB)     $::env(HANDOFF_DB)
+        set ::env(VIEWS_CORNER) $::env(HANDOFF_CORNER)
+        source $::env(PROJECT_ROOT)/flow/lib/views.tcl
+
+        set model views/${block}_$::env(HANDOFF_CORNER).lib
+        if {![file exists $model]} {
+            fail "views.tcl wrote no $model"
+        }
+        file copy -force $model $output/[file tail $model]
+    }
+
+    default {
+        fail "unknown step $step"
+    }
+}
