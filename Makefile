@@ -20,11 +20,12 @@ BLOCKS := bf_tile bf_top
 # ============================================================================
 
 # Every ORFS run has a fixed thread count and CPU set, so that it repeats
-# exactly. The tile and the top can run side by side.
+# exactly. The top is built after the tile, on the same eight CPUs; CI sets
+# its own CPU sets to run both side by side.
 CORES_bf_tile ?= 8
 CPUS_bf_tile  ?= 0-7
-CORES_bf_top  ?= 3
-CPUS_bf_top   ?= 8-10
+CORES_bf_top  ?= 8
+CPUS_bf_top   ?= 0-7
 
 # ============================================================================
 # Flow stages
@@ -122,8 +123,13 @@ $(route_targets): route-%: cts-%
 	$(call orfs,$*,do-route)
 	$(call end,route)
 
+# A level's ECO stage (flow/BLOCK/eco.tcl) reads the routed database before
+# fill and writes 5_route.odb, which the finish stage reads.
 $(final_targets): final-%: route-%
 	@$(call begin,final)
+	if [ -f $(ROOT)/flow/$*/eco.tcl ]; then
+	    $(call orfs,$*,run RUN_SCRIPT=$(ROOT)/flow/$*/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
+	fi
 	$(call orfs,$*,do-finish do-gds)
 	cp $(call results,$*)/6_final.odb $(call work,$*)/final.odb
 	cp $(call results,$*)/6_final.gds $(call work,$*)/final.gds

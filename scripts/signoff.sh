@@ -42,11 +42,21 @@ make_step() {
     make --no-print-directory "$@"
 }
 
-# Tile, its views from the routed database, then the top around them
+# Tile, its views from the routed database, then the top around them. The
+# tile's sign-off runs on the upper CPUs while the top is built on the
+# lower ones, and ends before the top's, which reads its report.
 step tile_layout make_step views-bf_tile
-step tile_signoff signed_off bf_tile
+mkdir -p build/signoff_logs
+(
+    SIGNOFF_CPUS=8-14 SIGNOFF_JOBS=6 signed_off bf_tile > build/signoff_logs/tile_step.out 2>&1
+    echo $? > build/signoff_logs/tile_step.rc
+) &
+tile_signoff=$!
 step top_layout make_step final-bf_top
+wait $tile_signoff
+step tile_signoff test "$(cat build/signoff_logs/tile_step.rc)" = 0
 step top_signoff signed_off bf_top
+step handoff make_step handoff
 
 # Checks of the project's own
 step flat_timing make_step flat-timing

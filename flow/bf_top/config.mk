@@ -87,6 +87,13 @@ export GPL_TIMING_DRIVEN     = 1
 
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/supplies.tcl
 
+# Repair leaves 40% of the kit's slew and capacitance limits in reserve.
+# The flow's parasitics are nominal and its wires estimated; sign-off's
+# slow corner has max RC, and the first clean route read up to 509 fF on
+# nets that the repair at global route had left under 300 fF.
+export CAP_MARGIN  = 40
+export SLEW_MARGIN = 40
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -101,7 +108,8 @@ export TOP_SDC                = $(BLOCK_DIR)/func.sdc
 export HOLD_SLACK_MARGIN      = 0.05
 
 # The flow's parasitics are nominal, and sign-off's slow corner has max RC.
-export SETUP_SLACK_MARGIN     = 0.20
+# With 0.2 ns the first clean route missed by 0.43 ns at sign-off.
+export SETUP_SLACK_MARGIN     = 0.50
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -111,13 +119,14 @@ export SETUP_SLACK_MARGIN     = 0.20
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
 
-# The flow's antenna repair routes the nets of its new diodes again in the
-# global router, and that incremental route ran for over five minutes at
-# full load without an end in every attempt here. The diodes are placed
-# ahead of the first route instead (route.tcl), and the antennas are judged
-# at sign-off.
+# The flow's antenna repair at global route routes the nets of its new
+# diodes again in the global router, and that incremental route ran for
+# over five minutes at full load without an end in every attempt here. The
+# diodes are placed ahead of the first route instead (route.tcl), and what
+# is left is repaired after detailed routing, where the first clean route
+# had 19 nets over the ratio with a diode joined only above the long layer.
 export SKIP_ANTENNA_REPAIR          = 1
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # ----------------------------------------------------------------------------
 # Finish

@@ -32,11 +32,12 @@ set_timing_derate -late -net_delay 1.05
 # ----------------------------------------------------------------------------
 
 # Test mode and scan shift are off in this mode, so the reset synchronizers
-# and clock gates work and every flop takes its functional input.
-set_case_analysis 0 [get_ports test_mode]
-# The flow leaves scan_en free (FLOW_SCAN_FREE), so that its net is
-# buffered and the shift paths get hold repair.
+# and clock gates work and every flop takes its functional input. The flow
+# leaves both free (FLOW_SCAN_FREE), so that their nets are buffered and
+# the shift paths get hold repair. Held by case analysis, the test_mode net
+# got no buffer and reached all four tiles with a slew of 6.4 ns.
 if {![info exists ::env(FLOW_SCAN_FREE)]} {
+    set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]
 }
 
@@ -91,11 +92,11 @@ set_output_delay {*}$core_outside -max $test_share $core_scan_out
 set_output_delay {*}$core_outside -min 0.0 $core_scan_out
 
 # With scan_en free in the flow, its 1,900 loads took the worst setup
-# paths of placement and repair at half a period. It never switches in this
-# mode (sign-off holds it) and has 40 ns in shift, so the flow gives it the
-# whole period.
+# paths of placement and repair at half a period. Neither it nor test_mode
+# switches in this mode (sign-off holds both) and scan_en has 40 ns in
+# shift, so the flow gives them the whole period.
 if {[info exists ::env(FLOW_SCAN_FREE)]} {
-    set_input_delay {*}$core_outside -max 0.0 [get_ports scan_en]
+    set_input_delay {*}$core_outside -max 0.0 [get_ports {scan_en test_mode}]
 }
 
 # The last chain runs on reg_clk.

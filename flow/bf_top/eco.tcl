@@ -1,0 +1,163 @@
+# ============================================================================
+# eco.tcl   Repair of the routed top with sign-off's parasitics
+# ============================================================================
+
+# The flow repairs with nominal, estimated parasitics. Sign-off extracts
+# the routed top with max RC at the slow corner and min RC at the fast one,
+# and found a few pins over the slew and capacitance limits and a hold miss
+# of 29 ps that the flow had seen as met. This stage extracts the routed
+# database as sign-off does, repairs it, and routes the changed nets again.
+# It reads the routed database before fill cells and writes 5_route.odb,
+# so that it can be run again on the same input.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+
+# ============================================================================
+# Parasitics as sign-off extracts them
+# ============================================================================
+
+set cut_resistance {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+dict for {layer ohms} $cut_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+set nominal $::env(RESULTS_DIR)/5_4_eco_nominal.spef
+write_spef $nominal
+
+proc scaled_spef {nominal corner scale} {
+    set channel [open $nominal r]
+    set text [read $channel]
+    close $channel
+    if {[regsub -line {^\*C_UNIT 1 PF$} $text [format "*C_UNIT %.2f PF" $scale] text] != 1} {
+        error "eco: no capacitance unit of 1 PF in $nominal"
+    }
+    set path $::env(RESULTS_DIR)/5_4_eco_$corner.spef
+    set channel [open $path w]
+    puts -nonewline $channel $text
+    close $channel
+    return $path
+}
+
+read_spef -corner slow [scaled_spef $nominal slow 1.12]
+read_spef -corner fast [scaled_spef $nominal fast 0.88]
+
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# The global router closes every layer over a block, so the tiles are
+# typed as covers for its calls, as in route.tcl.
+proc as_cover {command args} {
+    set tile [[ord::get_db] findMaster bf_tile]
+    $tile setType COVER
+    set failed [catch {$command {*}$args} message options]
+    $tile setType BLOCK
+    return -options $options $message
+}
+
+source $::env(FASTROUTE_TCL)
+remove_fillers
+as_cover global_route -start_incremental
+
+# Antenna diodes placed before the first route stay on their net when the
+# repair after global routing moves their gate behind a new buffer. Those
+# more than 50 um from every gate of their net protect nothing and load it
+# with a long branch (a buffer drove 343 fF, two such diodes 700 um away),
+# so they are removed. The antenna check after routing judges the rest.
+set stray_distance [expr {50 * [$block getDbUnitsPerMicron]}]
+set changed {}
+set removed 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+    set pin [$inst findITerm A]
+    set net [$pin getNet]
+    if {$net eq "NULL"} continue
+    lassign [$pin getAvgXY] found diode_x diode_y
+    set nearest inf
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+        lassign [$iterm getAvgXY] found x y
+        set nearest [expr {min($nearest, abs($x - $diode_x) + abs($y - $diode_y))}]
+    }
+    if {$nearest > $stray_distance} {
+        dict set changed [$net getName] $net
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+}
+puts "eco: $removed antenna diodes away from every gate of their net removed"
+
+# Placement and connections of every instance before the repair
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.03
+
+detailed_placement
+check_placement
+
+# Nets of new, resized or moved instances lose their wires and are routed
+# again.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+        dict set changed [$net getName] $net
+    }
+}
+puts "eco: [dict size $changed] nets changed"
+dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+as_cover global_route -end_incremental
+
+# The detailed router cannot read back the wires that it left at the
+# macros' pins (DRT-1010, non-orthogonal wires on 7 nets of this top), so
+# every signal wire is routed again along the updated guides.
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+set route_arguments [list -verbose 1 -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
+detailed_route {*}$route_arguments
+
+# Antennas as the flow repairs them after detailed routing
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+    repair_antennas
+    detailed_route {*}$route_arguments
+    incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+# ============================================================================
+# Fill and result
+# ============================================================================
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
