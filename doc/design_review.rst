@@ -88,7 +88,7 @@ The first review produced the findings in the following table.
      - serious
      - The outline is derived from the stack as well as the width, with strips of at least 60 um.
      - Floorplan derivation (specification section 10) and global route of ``bf_top`` without overflow.
-     - failed: the routed top keeps 649 global-route overflows, see runs (2026-12-23-bf_top-route)
+     - passed: global route of ``bf_top`` without overflow, see runs (2026-12-24-bf_top-closure)
    * - R11
      - With ELEMENTS = 48 the 2:1 outline is too short for the SRAM stack.
      - serious
@@ -100,13 +100,13 @@ The first review produced the findings in the following table.
      - serious
      - Port registers get balanced branches within 0.15 ns of their clock's mean.
      - Clock script and the sign-off clocks check at both levels.
-     - partly: the sign-off clocks check passes at both levels; flat, the top's port registers sit up to 0.40 ns before the mean of all registers (``make flat-timing``), see runs (2026-12-23-signoff)
+     - passed: the sign-off clocks check passes at both levels, and flat the port registers sit within 0.114 ns of the mean (``make flat-timing``), see runs (2026-12-24-bf_top-closure)
    * - R13
      - Table writes crowd the south channel.
      - minor
      - A 32-bit word with strobes goes to a write stage beside each table.
      - Global route congestion map of ``bf_top``.
-     - failed: the table ports' strobe nets are routed over delay table 1 and short its supply straps, see runs (2026-12-23-bf_top-route)
+     - passed: global route without overflow and detailed routing without markers, see runs (2026-12-24-bf_top-closure)
 
 A second reading of the plan produced the cases in the following table.
 
@@ -150,3 +150,59 @@ A second reading of the plan produced the cases in the following table.
      - A sample in the same port cycle as the line start is slot 0 (interface 2.1).
      - ``linestart`` (line start one cycle before, with and after a sample).
      - passed
+
+The floorplan and routing change of the closure runs (abstract open on
+Metal5 over the tiles, tiles typed as covers in global routing, 10 um
+keep-outs in front of every SRAM, diodes before routing, the ECO stage and
+the views extracted with max and min RC) was read against the
+specification by a reviewer who had no part in it. The findings are given
+in the following table. The reviewer found no fault in the clock balance at
+both corners, the paths across the tile boundary, the tile's pins, its
+layers and the power grid.
+
+.. list-table:: Review of the closure change
+   :header-rows: 1
+   :widths: 6 30 8 28 28 8
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - C1
+     - The repair after global routing counts the diodes placed before routing as fanout: 96 fanout violations, 13 buffers driving diodes alone, and a buffer left driving two diodes 710 um away (343 fF).
+     - serious
+     - The ECO stage removes diodes more than 50 um from every gate of their net and buffers that drive diodes alone, and repairs the nets again with sign-off's parasitics.
+     - Top sign-off run, electrical check.
+     - see runs (2026-12-24-release)
+   * - C2
+     - The ECO stage had not run when the change was read.
+     - serious
+     - The stage runs in ``make final-bf_top`` and in ``make signoff``.
+     - Release run, top sign-off.
+     - see runs (2026-12-24-release)
+   * - C3
+     - Diodes at tile inputs, the only protection of gates that the top cannot see, could be removed by the 50 um rule (12 lie 30 to 43 um from their pin).
+     - minor
+     - Nets that reach a tile input keep every diode.
+     - ``make antenna-strict`` on the merged GDS.
+     - see runs (2026-12-24-release)
+   * - C4
+     - The tile's abstract leaves its east margin of 4.80 um open, where the top routes north to south, while the specification said the abstract closes the whole tile.
+     - minor
+     - The specification now states the open margin, which holds no shapes of the tile.
+     - Top DRC and LVS with the tile's GDS merged.
+     - passed in the first clean route's sign-off run
+   * - C5
+     - Top Metal5 now runs between the tile's Metal5 straps, and the top's DRC treats the tile as a black box.
+     - minor
+     - None in the flow. The abstract's strap rectangles equal the 25 Metal5 polygons of the tile's GDS, so the router keeps its spacing to the real straps.
+     - Router check against the abstract. No flattened DRC of the tile outlines has been run.
+     - open
+   * - C6
+     - Figures in comments and text were off: the wire length at which the ratio of 200 is reached, and the rows that the table ties reach.
+     - minor
+     - Text corrected.
+     - none
+     - done

@@ -593,12 +593,13 @@ the SRAM pins. The rows of strip S under the tables get soft blockages,
 since logic placed there reached the tables' pins only across the tables.
 The tie cells of every SRAM's unused and BIST pins are moved after global
 placement straight out from their pins: 12 um past a sample buffer's pin
-edge, and to the row under the tiles for a delay table.
+edge, and to the second row under the tiles for a delay table, from where
+the legalizer spreads them over the rows of strip P2.
 
-The tiles' abstract closes Metal1 to Metal4 over the whole tile. Metal5 is
-open between the tile's supply straps, which are pins of the abstract,
-except in a band of 10 um along the south and north edges, where the pins
-are. Without the bands the router ran Metal5 wires over the pin edges that
+The tiles' abstract closes Metal1 to Metal4 over the tile except its east
+margin of 4.80 um, which holds no shapes of the tile. Metal5 is open
+between the tile's supply straps, which are pins of the abstract, except in
+a band of 10 um along the south and north edges, where the pins are. Without the bands the router ran Metal5 wires over the pin edges that
 the detailed router could reach only by wrong-way jogs. The global router
 closes every layer over a block whatever its abstract says, so the top's
 routing step types the tile as a cover for each call of the global router
@@ -607,8 +608,9 @@ Metal5 over the tiles. The SRAMs stay blocks, because as covers they opened
 the gaps between their Metal4 supply bars to the global router, where the
 detailed router then left shorts.
 
-The three channels and the two margins beside the tile row remain the only
-paths from north to south on the vertical layers. They get soft blockages,
+The three channels, the two margins beside the tile row and the tiles'
+east margins remain the only paths from north to south on the vertical
+layers. They get soft blockages,
 which keep the global placer out and leave them to buffers. Rows are cut
 under every macro.
 
@@ -620,7 +622,15 @@ tile output drives. The flow's antenna repair after global routing routes
 the nets of its new diodes again, and that route did not end on this top,
 so diodes are also placed ahead of the first route beside every gate on a
 net whose bounding box is longer than 200 um and beside every gate on an
-input port's net.
+input port's net. The repair after global routing counts diodes as fanout
+and moves gates behind new buffers, so the top's ECO stage on the routed
+database (``flow/bf_top/eco.tcl``) removes the diodes left more than 50 um
+from every gate of their net, unless the net reaches a tile input, and the
+buffers left driving diodes alone. It then extracts the top as sign-off
+does, repairs slew, capacitance, setup and hold, gives every buffer that
+drives an SRAM input over more than 200 um the strongest buffer, and routes
+the changed nets again. The flow's antenna repair after detailed routing,
+repeated in the ECO stage, handles the nets that remain.
 
 10.6 Power grid
 ---------------

@@ -69,10 +69,26 @@ remove_fillers
 as_cover global_route -start_incremental
 
 # Antenna diodes placed before the first route stay on their net when the
-# repair after global routing moves their gate behind a new buffer. Those
-# more than 50 um from every gate of their net protect nothing and load it
-# with a long branch (a buffer drove 343 fF, two such diodes 700 um away),
-# so they are removed. The antenna check after routing judges the rest.
+# repair after global routing moves their gate behind a new buffer, and
+# they count as fanout in that repair. Two kinds are removed: diodes more
+# than 50 um from every gate of their net (a buffer drove 343 fF, two such
+# diodes 700 um away), and buffers that drive diodes alone or nothing
+# once those are gone (13 on the first clean route). Nets that reach a tile input keep
+# their diodes, since they protect gates that this level cannot see. The
+# antenna check after routing judges the rest.
+proc is_diode {iterm} {
+    return [expr {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"}]
+}
+
+proc reaches_tile {net} {
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] getName] eq "bf_tile"} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set stray_distance [expr {50 * [$block getDbUnitsPerMicron]}]
 set changed {}
 set removed 0
@@ -80,11 +96,11 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
     set pin [$inst findITerm A]
     set net [$pin getNet]
-    if {$net eq "NULL"} continue
+    if {$net eq "NULL" || [reaches_tile $net]} continue
     lassign [$pin getAvgXY] found diode_x diode_y
     set nearest inf
     foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+        if {[is_diode $iterm] || ![$iterm isInputSignal]} continue
         lassign [$iterm getAvgXY] found x y
         set nearest [expr {min($nearest, abs($x - $diode_x) + abs($y - $diode_y))}]
     }
@@ -94,7 +110,34 @@ foreach inst [$block getInsts] {
         incr removed
     }
 }
-puts "eco: $removed antenna diodes away from every gate of their net removed"
+
+set buffers 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL"} continue
+    set diodes {}
+    set others 0
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        if {[is_diode $iterm]} {
+            lappend diodes [$iterm getInst]
+        } else {
+            incr others
+        }
+    }
+    if {$others || [llength [$output getBTerms]]} continue
+    set input [[$inst findITerm A] getNet]
+    dict set changed [$input getName] $input
+    foreach diode $diodes {
+        odb::dbInst_destroy $diode
+        incr removed
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr buffers
+}
+puts "eco: $removed antenna diodes and $buffers buffers that drove diodes alone removed"
 
 # Placement and connections of every instance before the repair
 set before {}
@@ -103,6 +146,33 @@ foreach inst [$block getInsts] {
 }
 
 repair_design -slew_margin 10 -cap_margin 10
+
+# The repair leaves SRAM inputs over their own slew limit (0.595 ns at the
+# slow corner): a buf_2 drove a delay table's A_DIN[39] through 292 fF with
+# 1.32 ns. A buffer that drives an SRAM input above 80% of that limit is
+# made sg13g2_buf_16. Made for every SRAM input more than 200 um from its
+# driver (161 buffers), the larger inputs broke the slew limit upstream.
+set sram_slew 0.476
+set sized 0
+foreach inst [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        if {[get_property $pin direction] ne "input"} continue
+        if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $sram_slew} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set driver_inst [$driver getInst]
+        if {![regexp {^sg13g2_buf_[1248]$} [[$driver_inst getMaster] getName]]} {
+            puts "eco: [get_full_name $pin] is driven by [$driver_inst getName], which is not sized"
+            continue
+        }
+        replace_cell [get_cells [$driver_inst getName]] sg13g2_buf_16
+        incr sized
+    }
+}
+puts "eco: $sized drivers of SRAM inputs made sg13g2_buf_16"
+
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.03
 
@@ -155,6 +225,15 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 # ============================================================================
 # Fill and result
 # ============================================================================
+
+# Slack and limits with the new wires, for the log
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+write_spef $nominal
+read_spef -corner slow [scaled_spef $nominal slow 1.12]
+read_spef -corner fast [scaled_spef $nominal fast 0.88]
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
 
 filler_placement $::env(FILL_CELLS)
 check_placement

@@ -73,7 +73,7 @@ puts "route: $count antenna diodes at the tile edges"
 # at full load without an end in every attempt on this top. Diodes are
 # therefore placed ahead of the first route: beside every gate on a net
 # whose bounding box is longer than 200 um (the rule's ratio of 200 is
-# reached at about 200 um of one layer on the smallest gates), and beside
+# reached with about 180 um of wire on a typical gate), and beside
 # every gate on an input port's net, which has no driver in the block.
 set long_net [expr {200.0 * [$block getDbUnitsPerMicron]}]
 set before $count
