@@ -139,6 +139,40 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $removed antenna diodes and $buffers buffers that drove diodes alone removed"
 
+# Scan inputs whose chain starts at a top flop reach it without a buffer
+# (scan_in[16], [17] and [21]), which sign-off does not allow at a port. A
+# buffer is put at each such port, and placement moves it into the core.
+set dbu [$block getDbUnitsPerMicron]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set bare {}
+    foreach iterm [$net getITerms] {
+        if {![regexp {^sg13g2_(buf|dlygate|antennanp)} [[[$iterm getInst] getMaster] getName]]} {
+            lappend bare $iterm
+        }
+    }
+    if {![llength $bare]} continue
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set name port_buffer_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] $name]
+    $buffer setLocation [expr {max([$box xMin], 10 * $dbu)}] [$box yMin]
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    foreach iterm $bare {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    dict set changed [$net getName] $net
+    incr port_buffers
+}
+global_connect
+puts "eco: $port_buffers input ports buffered"
+
 # Placement and connections of every instance before the repair
 set before {}
 foreach inst [$block getInsts] {
@@ -225,15 +259,6 @@ check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 # ============================================================================
 # Fill and result
 # ============================================================================
-
-# Slack and limits with the new wires, for the log
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-write_spef $nominal
-read_spef -corner slow [scaled_spef $nominal slow 1.12]
-read_spef -corner fast [scaled_spef $nominal fast 0.88]
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators
 
 filler_placement $::env(FILL_CELLS)
 check_placement
