@@ -183,10 +183,12 @@ repair_design -slew_margin 10 -cap_margin 10
 
 # The repair leaves SRAM inputs over their own slew limit (0.595 ns at the
 # slow corner): a buf_2 drove a delay table's A_DIN[39] through 292 fF with
-# 1.32 ns. A buffer that drives an SRAM input above 80% of that limit is
-# made sg13g2_buf_16. Made for every SRAM input more than 200 um from its
-# driver (161 buffers), the larger inputs broke the slew limit upstream.
-set sram_slew 0.476
+# 1.32 ns. A buffer that drives an SRAM input above 65% of that limit is
+# made sg13g2_buf_16, and another driver gets the strongest cell of its
+# kind. The routing after the repair moves the slew: at 80% two pins ended
+# 1% to 3% over the limit. Made for every SRAM input more than 200 um from
+# its driver (161 buffers), the larger inputs broke the slew limit upstream.
+set sram_slew 0.387
 set sized 0
 foreach inst [$block getInsts] {
     if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
@@ -197,15 +199,28 @@ foreach inst [$block getInsts] {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
         set driver_inst [$driver getInst]
-        if {![regexp {^sg13g2_buf_[1248]$} [[$driver_inst getMaster] getName]]} {
-            puts "eco: [get_full_name $pin] is driven by [$driver_inst getName], which is not sized"
+        set master [[$driver_inst getMaster] getName]
+        if {[regexp {^sg13g2_buf_[1248]$} $master]} {
+            set stronger sg13g2_buf_16
+        } elseif {[regexp {^(sg13g2_\w+)_(\d+)$} $master -> kind drive]} {
+            set stronger $master
+            foreach candidate {2 4 8} {
+                if {$candidate > $drive && [get_lib_cells -quiet */${kind}_$candidate] ne ""} {
+                    set stronger ${kind}_$candidate
+                }
+            }
+        } else {
+            set stronger $master
+        }
+        if {$stronger eq $master} {
+            puts "eco: [get_full_name $pin] is driven by [$driver_inst getName] ($master), which is not sized"
             continue
         }
-        replace_cell [get_cells [$driver_inst getName]] sg13g2_buf_16
+        replace_cell [get_cells [$driver_inst getName]] $stronger
         incr sized
     }
 }
-puts "eco: $sized drivers of SRAM inputs made sg13g2_buf_16"
+puts "eco: $sized drivers of SRAM inputs made stronger"
 
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.03
