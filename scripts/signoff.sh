@@ -25,12 +25,13 @@ step() {
 }
 
 # Only SIGNOFF PASS counts as a pass here. The run goes on after a miss, so
-# that every check of the pass is seen.
+# that every check of the pass is seen. SIGNOFF_RECORD=1 writes the main
+# figures to runs/signoff.csv, which is then committed.
 signed_off() {
     local level=$1
     mkdir -p build/signoff_logs
     taskset -c "${SIGNOFF_CPUS:-0-7}" signoff run signoff/$level.toml -j "${SIGNOFF_JOBS:-8}" \
-        2>&1 | tee build/signoff_logs/$level.log
+        ${SIGNOFF_RECORD:+--record} 2>&1 | tee build/signoff_logs/$level.log
     tail -n 1 build/signoff_logs/$level.log | grep -q '^SIGNOFF PASS'
 }
 

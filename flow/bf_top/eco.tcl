@@ -183,12 +183,13 @@ repair_design -slew_margin 10 -cap_margin 10
 
 # The repair leaves SRAM inputs over their own slew limit (0.595 ns at the
 # slow corner): a buf_2 drove a delay table's A_DIN[39] through 292 fF with
-# 1.32 ns. A buffer that drives an SRAM input above 65% of that limit is
+# 1.32 ns. A buffer that drives an SRAM input above 75% of that limit is
 # made sg13g2_buf_16, and another driver gets the strongest cell of its
 # kind. The routing after the repair moves the slew: at 80% two pins ended
-# 1% to 3% over the limit. Made for every SRAM input more than 200 um from
-# its driver (161 buffers), the larger inputs broke the slew limit upstream.
-set sram_slew 0.387
+# 1% to 3% over the limit. At 65% (30 drivers), and for every SRAM input
+# more than 200 um from its driver (161 buffers), the larger inputs broke
+# the slew and capacitance limits upstream.
+set sram_slew 0.446
 set sized 0
 foreach inst [$block getInsts] {
     if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
