@@ -175,19 +175,19 @@ layers and the power grid.
      - serious
      - The ECO stage removes diodes more than 50 um from every gate of their net and buffers that drive diodes alone, and repairs the nets again with sign-off's parasitics.
      - Top sign-off run, electrical check.
-     - see runs (2026-12-24-release)
+     - partly: one pin of the register bus stays over the capacitance limit (335.2 fF), see runs (2026-12-24-release)
    * - C2
      - The ECO stage had not run when the change was read.
      - serious
      - The stage runs in ``make final-bf_top`` and in ``make signoff``.
      - Release run, top sign-off.
-     - see runs (2026-12-24-release)
+     - passed: the stage runs in the release run, see runs (2026-12-24-release)
    * - C3
      - Diodes at tile inputs, the only protection of gates that the top cannot see, could be removed by the 50 um rule (12 lie 30 to 43 um from their pin).
      - minor
      - Nets that reach a tile input keep every diode.
      - ``make antenna-strict`` on the merged GDS.
-     - see runs (2026-12-24-release)
+     - passed: no gate over the allowance on the released GDS, see runs (2026-12-24-release)
    * - C4
      - The tile's abstract leaves its east margin of 4.80 um open, where the top routes north to south, while the specification said the abstract closes the whole tile.
      - minor

@@ -627,9 +627,10 @@ and moves gates behind new buffers, so the top's ECO stage on the routed
 database (``flow/bf_top/eco.tcl``) removes the diodes left more than 50 um
 from every gate of their net, unless the net reaches a tile input, and the
 buffers left driving diodes alone. It then extracts the top as sign-off
-does, repairs slew, capacitance, setup and hold, gives every buffer that
-drives an SRAM input over more than 200 um the strongest buffer, and routes
-the changed nets again. The flow's antenna repair after detailed routing,
+does, puts a buffer at every input port that reaches a flop directly,
+repairs slew, capacitance, setup and hold, makes every driver of an SRAM
+input above 75% of the pin's slew limit stronger, and routes every signal
+net again. The flow's antenna repair after detailed routing,
 repeated in the ECO stage, handles the nets that remain.
 
 10.6 Power grid

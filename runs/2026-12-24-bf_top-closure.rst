@@ -126,3 +126,40 @@ The setup miss runs from ``u_regs.access_address[2]`` at the east end to
 ``test_mode`` free in the flow, repairs to 60% of the slew and
 capacitance limits, raises the setup margin from 0.2 to 0.5 ns and
 repairs antennas after detailed routing.
+
+Run m and the ECO stage
+=======================
+
+In run m the antenna repair after detailed routing added 11 diodes in two
+rounds and ended with no violation, and its incremental routes finished.
+Its sign-off run passed routing, DRC, LVS, antennas and setup (+0.462 ns),
+and ``make antenna-strict`` passed with no gate over the allowance (44
+before). It missed hold by 29 ps at the fast corner (``scan_in[17]`` to
+``g_table[0].u_table_port.table_data[0]/SCD``), 7 pins over their slew
+limit and 2 over 300 fF::
+
+   slew/func/slow: worst g_table[1].u_table_port.u_table.u_macro/A_DIN[39]
+                   1.315 ns (at most 0.5952)
+   capacitance/func/slow: worst fanout7031/X 424.4 fF, place5518/X 343.4 fF
+
+``place5518`` drove two diodes 710 um away: the repair after global
+routing counts the pre-route diodes as fanout, moved their gate behind a
+new buffer and left the diodes on the old net. A fresh reviewer found the
+same cause behind 13 buffers that drove diodes alone. The delay-table pin
+was driven by a ``sg13g2_buf_2`` through 292 fF, which the repair did not
+size for the SRAM pin's own limit.
+
+``flow/bf_top/eco.tcl`` runs between routing and finish. It extracts the
+routed top as sign-off does, removes diodes more than 50 um from every
+input of their net (91) and the buffers that drove diodes alone (13),
+repairs slew, capacitance, setup and hold, makes the 11 buffers that drive
+an SRAM input above 80% of its limit ``sg13g2_buf_16``, and routes the
+changed nets again along updated guides. The detailed router could not
+read back its own wires at macro pins (DRT-1010, non-orthogonal wires on 7
+nets), so every signal wire is routed again. On a copy of run m the stage
+ended with 0 router markers and 0 antenna nets. An earlier form that sized
+all 161 buffers driving distant SRAM inputs broke the slew limit upstream
+(3.07 ns on ``u_regs.table_write_data[4]``) and was dropped.
+
+The release attempts that followed, and the figures of the released
+commit, are in ``2026-12-24-release.rst``.

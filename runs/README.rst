@@ -40,6 +40,23 @@ Date        Run                              Stage       WNS (ns)  TNS (ns)  Hol
 2026-12-23  bf_top, taps and keep-outs       final       -3.631    -178.8    -0.008    649       114    217,485
 2026-12-23  bf_top, zone compare registered  placement   -1.50     -12.33    n/a       not run   none   not recorded
 2026-12-23  bf_top, table answer registered  placement   +0.60     0.00      n/a       not run   none   not recorded
+2026-12-24  bf_top, abstract open on Metal5   global      not run   not run   not run   1,115     none   not recorded
+                                             route
+2026-12-24  bf_top, tiles as covers          global      not run   not run   not run   135       none   not recorded
+                                             route
+2026-12-24  bf_top, SRAMs as covers too      detailed    not run   not run   not run   0         907    not recorded
+                                             route
+2026-12-24  bf_top, tiles as covers only     detailed    not run   not run   not run   0         111    not recorded
+                                             route
+2026-12-24  bf_top, tile row on 50.4 um      global      failed    failed    failed    94        none   not recorded
+                                             route
+2026-12-24  bf_top, Metal5 held at edges     global      stopped   stopped   stopped   0         none   not recorded
+                                             route
+2026-12-24  bf_top, Metal4, Metal5 at 85%    detailed    not run   not run   not run   0         208    not recorded
+                                             route
+2026-12-24  bf_top, Metal5 bands (run l)     final       -0.433    -1.205    +0.002    0         0      237,290
+2026-12-24  bf_top, margins, test_mode (m)   final       +0.462    0.00      -0.029    0         0      239,590
+2026-12-24  bf_top, release (ECO at 75%)     final       +0.513    0.00      +0.006    0         0      239,820
 ==========  ===============================  ==========  ========  ========  ========  ========  =====  ============
 
 The last two bf_tile rows and the routed bf_top row give sign-off figures
@@ -55,4 +72,9 @@ bus, which is now registered before any logic (``rtl/bf_regs.sv``). Records:
 ``2026-12-23-bf_tile-route2.rst`` and ``2026-12-23-bf_top-route.rst`` for
 the routing of both levels, ``2026-12-23-bf_top-clock-tree.rst`` for the
 top's clock distribution and ``2026-12-23-signoff.rst`` for the sign-off
-runs and flat timing.
+runs and flat timing. The 2026-12-24 rows are the closure runs of the top
+(``2026-12-24-bf_top-closure.rst``): rows at global route give the flow's
+estimate with its setup margin, the detailed-route rows the router's
+markers when the run was stopped, and the final rows sign-off figures.
+The release row is the released commit, recorded in
+``2026-12-24-release.rst`` with the attempts before it.

@@ -15,53 +15,57 @@ sequencer, the AXI4-Lite register bus and the output collector.
 
 ![bf_top after routing](runs/bf_top-final.png)
 
-The picture shows the routed `bf_top` (2,500 x 1,250 um, fill cells
-included): the eight sample buffers in pairs along the north, the four
-tiles, and the two delay tables in the south band (run record
-`runs/2026-12-23-bf_top-route.rst`, drawn by `scripts/layout_picture.py`
-from the final database).
+The picture shows the routed `bf_top` of the release run (2,500 x 1,250 um,
+fill cells included): the eight sample buffers in pairs along the north,
+the four tiles, and the two delay tables in the south band, drawn by
+`scripts/layout_picture.py` from the final database.
 
-**Status: not signed off.** Both levels reach GDS from the committed files.
-`bf_tile` passes its whole sign-off run (`SIGNOFF PASS`, 28 checks). The
-top's whole sign-off run fails on routing, antennas, setup, recovery, slew,
-capacitance and its port-register window, and every miss is listed in
-`signoff/pending` with its figure and cause
-(`runs/2026-12-23-signoff.rst`). The top is a first pass: its repair after
-global routing and its antenna repair were skipped, and detailed routing
-was stopped after 12 passes with 104 violations.
+**Release 1.0** is the design at commit `a19e14c`, and every figure below
+comes from its release run (`runs/2026-12-24-release.rst`): `make signoff`
+and `make handoff` from a clean checkout with an empty build folder.
+**It is not signed off.** `bf_tile` passes its whole sign-off run
+(`SIGNOFF PASS`). The top's sign-off run passes every check but one, since
+one pin of the register bus is over the capacitance limit (335.2 fF
+against 300 fF). Flat timing misses a removal check of the reset pins in
+the shift mode by 14 ps and the port-register window by 3 ps. Both misses
+stand in `signoff/pending` with their figures and causes under the
+three-attempt rule, and the release goes out from this routed database.
 
-**RTL freeze.** The RTL is frozen at the commit that declares it here; the
-files in `rtl/` are unchanged since commit `42eefc0`. From now on an RTL
-change needs a reason from a report, a review or a failing test. The
-outline that the tiles' 58% start utilization and 40 um channels give is a
-die of 2,500 x 1,250 um (3,125,000 um2) with tiles of 579.36 x 646.38 um
-(374,487 um2), which can join the limits as a goal on `die_area_um2`.
+**RTL freeze.** The files in `rtl/` are unchanged since commit `42eefc0`.
+An RTL change needs a reason from a report, a review or a failing test. The
+outline is a die of 2,500 x 1,250 um (3,125,000 um2) with tiles of
+579.36 x 646.38 um (374,487 um2), held by the goals on `die_area_um2` in
+the limits.
 
 ## Targets and results
 
 The following table gives each target of the specification against the
-latest measured figure, with the run that gave it. Top figures rest on the
-tile's timing views, and the flat figures on both levels' extracted
+figure of the release run, with the check that gave it. Top figures rest
+on the tile's timing views, and the flat figures on both levels' extracted
 netlists.
 
-| Target | Required | Measured | Source |
+| Target | Required | Measured | Check |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV | 7.1428 ns, WNS >= 0 at sign-off | tile +0.281 ns; top -3.63 ns (181 endpoints); flat -3.63 ns | `runs/2026-12-23-signoff.rst`, `make flat-timing` |
-| Hold, fast corner | >= 0 | tile +0.050 ns; top -0.008 ns (one path from `scan_in[21]`); flat -0.008 ns | as above |
+| Sign-off, both levels | `SIGNOFF PASS` | tile: `SIGNOFF PASS` (29 checks); top: not signed off, 29 checks pass, electrical fails on one pin (335.2 fF against 300 fF) | `signoff run` |
+| Core clock, slow corner with 5% OCV | 7.1428 ns, WNS >= 0 | tile +0.281 ns; top +0.513 ns; flat +0.310 ns | sign-off `slack`, `make flat-timing` |
+| Hold, fast corner | >= 0 | tile +0.050 ns; top +0.006 ns; flat +0.039 ns in the functional mode, -0.014 ns removal from the reset pins in the shift mode | as above |
 | Throughput | one sum every 2 cycles | 2.0 cycles per sum | sign-off bench, figure `bench_cycles_per_sum` |
-| Latency, buffer read to output | at most 13 cycles | 8 cycles at most over 10,124 sums in 9 runs | `make latency` |
+| Latency, buffer read to output | at most 13 cycles | 8 cycles at most over 44,852 sums in 11 runs | `make latency` (matched in the model's order) |
 | Sample valid to effect | at most 3 cycles | 3 (buffer write at edge 3) | specification 6.1, run `test=drops` |
-| Random sample-valid drops | 200 drops, bit-exact, RTL and final netlist | RTL and the tile's final netlist pass; the top's final netlist in its sign-off run | sign-off `bench` and `gatesim` |
-| Cells per tile | about 15,000 (limit 30,000) | 10,509 at synthesis, 13,544 placed | tile sign-off run |
-| Cells at the top | about 13,000 (limit 26,000) | 3,926 at synthesis, 9,943 placed (43,665 in all levels) | top sign-off run |
+| Random sample-valid drops | 200 drops, bit-exact, RTL and final netlist | pass at both levels on RTL and on the synthesized and final netlists | sign-off `bench` and `gatesim`, run `test=drops,seed=7` |
+| Cells per tile | about 15,000 (limit 30,000) | 10,509 at synthesis, 13,544 placed | tile sign-off |
+| Cells at the top | about 13,000 (limit 26,000) | 3,926 at synthesis, 13,531 placed without fill (14 macros, 3,162 antenna diodes and the ties included) | top sign-off |
 | Outline | 2:1, long edges north and south | 2,500 x 1,250 um | `make check-floorplan-top` |
-| Tile start utilization | 58% | 58.0% of the core at the floorplan, 63.8% final | floorplan check, tile sign-off run |
+| Tile start utilization | 58% | 58.0% at the floorplan, 63.8% final | floorplan check, tile sign-off |
 | Channels between tiles | at most 40 um | 39.84 um | `make check-floorplan-top` |
-| Clock insertion delay, flat | at most 5.1 ns | 4.02 ns (slow), 1.64 ns (fast) | `make flat-timing` |
-| Clock skew, flat | at most 0.6 ns | 0.604 ns (slow), 0.230 ns (fast) | `make flat-timing` |
-| reg_clk mean against clk mean | within 0.3 ns | -0.25 ns (slow) | `make flat-timing` |
-| Static IR drop | 1.5% per level, 3% in all | tile 0.060%, top 0.60% (fed at the die edges only) | sign-off `ir` |
-| Function at both levels | design, bench, coverage, mutants pass | pass; coverage 100% lines and branches at the tile, 100% and 97.8% at the top | `make ci`, sign-off runs |
+| Clock insertion delay, flat | at most 5.1 ns | 3.498 ns (slow), 1.443 ns (fast) | `make flat-timing` |
+| Clock skew, flat | at most 0.6 ns | 0.432 ns (slow), 0.179 ns (fast) | `make flat-timing` |
+| Port registers against their clock's mean | within 0.15 ns | clk -0.107 to +0.153 ns (slow, misses by 3 ps), -0.030 to +0.069 ns (fast); reg_clk -0.070 to +0.096 ns | `make flat-timing` |
+| reg_clk mean against clk mean | within 0.3 ns | +0.093 ns (slow), +0.045 ns (fast) | `make flat-timing` |
+| Static IR drop | 1.5% per level, 3% in all | tile 0.060%, top 0.53% (VDD), 0.38% (VSS) (fed at the die edges only) | sign-off `ir` |
+| Routing, DRC, LVS, antennas | clean | tile clean; top routing, DRC, LVS and antennas pass at sign-off; `make antenna-strict` passes with no gate over the allowance | sign-off, `make antenna-strict` |
+| Power | none | tile 9.05 mW, top 75.2 mW (tiles included) | sign-off `power` |
+| Function at both levels | design, bench, coverage, mutants | pass; tile 100% lines and branches, 30 of 30 mutants; top 100% lines, 99.3% branches, 29 of 30 mutants | `make ci`, sign-off runs |
 
 `ELEMENTS` is 64. The first syntheses gave 10,509 cells per tile at 64 and
 9,711 at 48 (trial), and 3,843 at the top, so 64 comes nearest the estimates
@@ -77,7 +81,7 @@ of 15,000 and 13,000 cells.
 | `tests/` | `gen_cases.py` and the generated cases in `tests/cases/` |
 | `flow/` | Tcl library, per-block settings, floorplan, grid, clock and constraints by mode |
 | `designs/`, `signoff/` | design descriptions, sign-off configurations, the specification's limits and the open items |
-| `doc/` | specification (with floorplan), interface, design review |
+| `doc/` | specification (with floorplan), interface, design review, integration notes |
 | `runs/` | table of the flow runs and a record of each run that decided something |
 
 ## Tools
@@ -93,22 +97,29 @@ The test command is `make ci`, which CI runs through `.ci/run`. It runs the
 model tests, checks that the cases are current, compares the limits with the
 locked copies, runs `signoff` on design, bench, coverage and mutants at both
 levels, carries `bf_tile` through global placement with the floorplan check,
-runs the scan shift simulation through the tile's four chains and the
-four-state reset simulation of `bf_top` in Icarus (each also on a bad input,
-which must fail), and runs `signoff --early` at both levels.
+runs the scan shift simulation through the tile's four chains, the
+four-state reset simulation of `bf_top` in Icarus, the latency check and the
+table-port order check of interface section 4.2 (each also on a bad input,
+which must fail), and runs `signoff --early` at both levels. Its CPU sets
+follow `nproc`.
 
 `make signoff` (`scripts/signoff.sh`) builds both levels from the committed
-files to GDS, runs `signoff run` on both configurations and then the
+files to GDS, the top's ECO stage included, runs `signoff run` on both
+configurations, builds the hand-off views (`make handoff`) and then runs the
 project's own checks: flat timing of the top across its tiles with the
 clock figures (`make flat-timing`), scan shift through every chain of both
-levels, the four-state simulation, the latency bound (`make latency`) and
-the floorplan targets of both levels (`make check-floorplan`,
-`make check-floorplan-top`), each with its bad input. It exits with 0 only
-when both levels say `SIGNOFF PASS` and every check passes. A whole pass
-from a clean clone took 58 minutes on 11 cores and reproduced every figure
-of `runs/2026-12-23-signoff.rst` (tile `SIGNOFF PASS`, top `SIGNOFF OPEN`
-with every miss on the pending list; 15 of 17 steps passed, the top's
-sign-off and flat timing failed).
+levels, the four-state simulation, the latency bound and tag order
+(`make latency`, `make latency-tag-bad`), the table-port order
+(`make table-meet`), the stricter antenna check of the merged GDS
+(`make antenna-strict`) and the floorplan targets of both levels
+(`make check-floorplan`, `make check-floorplan-top`), each with its bad
+input. It exits with 0 only when both levels say `SIGNOFF PASS` and every
+check passes. The release run from a clean clone and its later attempts are recorded in `runs/2026-12-24-release.rst`.
+
+`make handoff` writes the GDS, LEF, Liberty at three corners, both
+netlists, SPEF and SDC of both levels to `build/handoff/LEVEL/` from the
+final databases, with a manifest that names the commit (see the
+integration notes, `doc/integration.rst`, section 8).
 
 Flow stages run per block: `make synth-bf_tile`, `make place-bf_tile`,
 `make views-bf_tile`, `make final-bf_top`, and so on (`make help`). The top
@@ -119,47 +130,56 @@ power-sources` the sign-off feed points from the floorplans.
 
 ## Known weaknesses
 
-The following are open and are stated here so that they are not mistaken for
-results.
+The following are open or rest on a workaround, and are stated here so
+that they are not mistaken for results.
 
-* The top is a first routing pass and fails sign-off. Its repair after
-  global routing and its antenna repair were left out, because the flow's
-  incremental global route stalled after each of them, and detailed routing
-  stops after 12 passes (`flow/bf_top/config.mk`, `flow/bf_top/route.tcl`).
-  It ends with 649 global-route overflows, 114 router markers, 12 supply
-  shorts and 10 Metal5 spacing errors over delay table 1 and at the tiles'
-  south edge, 313 antenna nets, setup -3.63 ns and recovery -0.21 ns at the
-  slow corner, hold -0.008 ns on one scan input, and slew and capacitance
-  misses on the unrepaired long nets (`signoff/pending`,
-  `runs/2026-12-23-signoff.rst`).
-* Strip P2 between the delay tables and the tiles is crowded: the global
-  router still leaves 649 overflows there, where the register bus, the
-  table ports and the feeds meet.
-* Flat across the hierarchy, the clock skew is 0.604 ns at the slow corner
-  against 0.6 ns, and the top's port registers sit up to 0.40 ns before the
-  mean of all registers, because the tiles' registers arrive 0.27 to 0.38 ns
-  after the top's. The tap padding takes the tile's insertion from its
-  views, which are written without the slew of the top's tap.
-* Two `reg_clk` tap trees have root buffers with a fanout of 16.
-* Mutant survivors of the last function run (the bars were met): the write
-  pointer not advancing at a line start, which the 13-cycle gap rule hides
-  at the ports; bit 11 of the period count stuck at 0, which needs a line of
-  over 2,048 periods; two changes of the table port's busy and error flags,
-  judged harmless by reading the mutated logic but not proved; the tile's
-  sum valid and subarray-done flags without reset, which the tile updates
-  during its two extra reset cycles; a clock gate's test enable stuck at 0,
-  seen only in scan mode.
-* The table-port row of interface section 4.2 (a bus access against the
-  first table read of a line) cannot be seen at the ports, so no testbench
-  run checks it.
+* The top is not signed off: one pin of the register bus, `u_regs.table_write_data[1]/Q`, drives 335.2 fF at the slow corner against the kit's 300 fF. The ECO stage strengthens the drivers of SRAM inputs that are near their own slew limit, and its repair runs on estimated parasitics for the nets it changes. Three settings were tried (80%, 65%, 75% of the SRAM limit), and each left a pin over a limit.
+* Flat timing misses two figures: a removal check from the reset pins in the shift mode (-0.014 ns at the fast corner), which the flow never times because the functional constraints exclude the reset pins from hold, and the latest `clk` port register 0.153 ns after the mean of all registers against 0.15 ns.
+* The global router closes every layer over a block, whatever its abstract
+  says. The tile is typed as a cover for each call of the global router
+  (`flow/bf_top/route.tcl`), so that the top can route on Metal5 over it.
+  The tile's abstract keeps 10 um Metal5 bands along its pin edges and
+  leaves its east margin of 4.80 um open, where it has no shapes.
+* The flow's antenna repair after global routing stalled in its incremental
+  route in every attempt on this top. Diodes are placed before routing
+  instead, and the ECO stage removes those that the repair left far from
+  their gates. The tile's abstract carries no antenna values, so the tile
+  inputs are judged only by `make antenna-strict` on the merged GDS.
+* The ECO stage (`flow/bf_top/eco.tcl`) routes every signal wire again,
+  because the detailed router cannot read back its own wires at macro pins
+  (DRT-1010). Re-extracting the routed top in the same session dropped the
+  router's minimum-area patches (6,859 errors at sign-off), so the stage
+  does not report slack after its routing; sign-off does.
+* The top's Metal5 now runs between the tile's Metal5 straps. The top's DRC
+  treats the tile as a black box, and no DRC of the flattened layout over
+  the tile outlines has been run; the router keeps spacing to the straps of
+  the abstract, which equal the tile's GDS.
+* Mutant survivors of the last function run (the bars were met), none
+  visible at the ports under legal stimulus: the write pointer not advancing
+  at a line start, since a line reads only its own samples and the 13-cycle
+  gap rule keeps the overwritten period behind the previous line's reads;
+  the table port's error flag toggling while idle, which the register bus
+  samples only at reg_clk edges where it holds the right value; the table
+  port's busy flag never set, which only repeats the same SRAM access until
+  the answer. The saturation of the period count at 65,535 is the one
+  branch not covered, since it needs a line of 65,536 periods.
+* The table-port row of interface section 4.2 is checked by
+  `make table-meet`, a monitor around the testbench, because the order is
+  decided inside the table port. At the ports the sign-off bench sees only
+  the SLVERR or OKAY answer and the sums.
+* The scan shift simulation of the top runs on the placed database, not
+  the routed one.
 * Every flop of the kit has a reset pin, so 1,860 tie cells (13,500 um2 per
   tile) hold the reset pins of the flops without reset. They are counted in
   the 58% start utilization.
 * The top is estimated at 13,000 cells in the requirements and synthesizes to
-  3,926 (43,665 cells in all levels).
-* The latency check matches each sum to its reads by `out_tag`; a swapped
-  tag would pass the check and be caught only by the testbench.
-* The flow's own final report of the top uses the flow's constraints, in
-  which the scan enable is free, and so differs from sign-off's.
-* The top's IR drop (0.60%) assumes feeds at the die edges only, since the
-  chip's grid above the block is not known here.
+  3,926.
+* The flow's own reports of the top use the flow's constraints, in which
+  the scan enable and test mode are free with a whole period of input
+  delay, and so differ from sign-off's.
+* The top's IR drop assumes feeds at the die edges only, since the chip's
+  grid above the block is not known here.
+* The hand-off's three open-tool extraction sets give 2.4 to 3.0 times the
+  wire capacitance of the default set and are used by no timing figure. The
+  top's views rest on the tile's abstract and timing models, and the SDCs
+  source the sign-off tool's `sdc.tcl`.
