@@ -133,6 +133,11 @@ The step summary of ``make signoff`` of the released commit::
 The hand-off views of both levels were built by ``make handoff`` in the
 same run. Their manifest names the commit with a ``-dirty`` mark, because
 the sign-off run's ``--record`` had rewritten ``runs/signoff.csv`` in the
-clone, and the commit after the release carries that file. ``signoff run --release``
-was not run at either level: the top has an open item, which the release
-bars do not allow, and the tile's result is the same run's.
+clone, and the commit after the release carries that file. ``signoff run --release`` was then run at both levels on the same build,
+at the release commit ``532c0df`` (the figures' commit with its records)::
+
+   SIGNOFF PASS bf_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF FAIL bf_top (not signed off): 30 passed; failed: electrical; not applicable: frozen, rebuilt, faults
+
+The top's release bars fail on the same capacitance pin, so release 1.0 of
+the block is not signed off.

@@ -30,6 +30,8 @@ against 300 fF). Flat timing misses a removal check of the reset pins in
 the shift mode by 14 ps and the port-register window by 3 ps. Both misses
 stand in `signoff/pending` with their figures and causes under the
 three-attempt rule, and the release goes out from this routed database.
+`signoff run --release` gives `SIGNOFF PASS` for `bf_tile` and fails
+`bf_top` on the same pin.
 
 **RTL freeze.** The files in `rtl/` are unchanged since commit `42eefc0`.
 An RTL change needs a reason from a report, a review or a failing test. The
