@@ -6,7 +6,10 @@
 # the routed top with max RC at the slow corner and min RC at the fast one,
 # and found a few pins over the slew and capacitance limits and a hold miss
 # of 29 ps that the flow had seen as met. This stage extracts the routed
-# database as sign-off does, repairs it, and routes the changed nets again.
+# database as sign-off does, removes stray antenna diodes, buffers bare
+# scan inputs, delays the reset pins ahead of their synchronizers, trims
+# the clock taps that came out late, repairs, strengthens drivers near a
+# limit, and routes every signal net again.
 # It reads the routed database before fill cells and writes 5_route.odb,
 # so that it can be run again on the same input.
 
@@ -173,6 +176,147 @@ foreach bterm [$block getBTerms] {
 global_connect
 puts "eco: $port_buffers input ports buffered"
 
+# ============================================================================
+# Reset synchronizers
+# ============================================================================
+
+# The reset pins reach the first stage of their synchronizers through a
+# buffer or two. The functional constraints exclude the reset pins from
+# hold, since the synchronizer resolves them, so the flow never pads that
+# path; in the shift mode flat timing at the fast corner read a hold of
+# -14 ps at u_rst_sync.u_sync.stage1 against the registers' mean arrival
+# (release run of 2026-12-24).
+# Each data pin that a reset pin reaches without a register between gets a
+# delay cell in front of it. The release of the reset comes a fraction of
+# a nanosecond later, against a budget of a whole clock period.
+set held 0
+foreach port {rst_n reg_rst_n} {
+    foreach pin [get_fanout -from [get_ports $port] -endpoints_only -flat] {
+        if {[get_property $pin lib_pin_name] ne "D"} continue
+        set data [sta::sta_to_db_pin $pin]
+        set flop [$data getInst]
+        set net  [$data getNet]
+        set name reset_hold_$held
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd1_1] $name]
+        lassign [$flop getLocation] x y
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        set output [odb::dbNet_create $block ${name}_net]
+        $data disconnect
+        $data connect $output
+        [$cell findITerm A] connect $net
+        [$cell findITerm X] connect $output
+        dict set changed [$net getName] $net
+        puts "eco: $port reaches [get_full_name $pin]; $name put in front of it"
+        incr held
+    }
+}
+if {$held == 0 || $held > 8} {
+    error "eco: $held data pins reached from the reset pins; expected one for each synchronizer"
+}
+global_connect
+
+# ============================================================================
+# Tap trim
+# ============================================================================
+
+# clock_tree.tcl pads every tap of the top with buffers of about 0.11 ns
+# at the slow corner, counted on estimated wires at placement, until its
+# registers meet the tiles' registers. On the extracted layout some groups
+# end later than that: flat timing put port registers of clk up to 0.153 ns
+# after the mean of all registers, against the plan's 0.15 ns (release
+# run of 2026-12-24). The tiles
+# hold most of the registers, so their mean (the arrival at each tile's
+# clock pin plus the tile's own insertion, from its slow view) stands for
+# that mean here. A group whose latest register is more than 0.12 ns after
+# it loses pads next to its tap, one at a time, while its earliest
+# register stays within 0.12 ns before it. The 30 ps left of the window
+# cover the top's share of the mean and the change of the clock wires in
+# the routing below.
+source /opt/signoff/sdc.tcl
+set window 0.12
+set channel [open $::env(TILE_VIEWS)/bf_tile_slow_clock.txt r]
+if {![regexp {insertion_ns\s+(\S+)} [read $channel] -> tile_insertion]} {
+    error "eco: no insertion_ns in the tile's clock figure"
+}
+close $channel
+
+proc slow_arrival {pin} {
+    set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $found clk slow]} {
+        error "eco: no slow arrival of clk at [get_full_name $pin]"
+    }
+    return [sta::time_sta_ui [dict get $found clk slow]]
+}
+
+set registers [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+set tile_times {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "bf_tile"} {
+        lappend tile_times [expr {[slow_arrival [get_pins [$inst getName]/clk]] + $tile_insertion}]
+    }
+}
+if {[llength $tile_times] != 4} {
+    error "eco: [llength $tile_times] tile clock pins timed, wanted 4"
+}
+set reference [expr {[tcl::mathop::+ {*}$tile_times] / 4.0}]
+
+# Registers of each tap, found by walking up their clock nets
+set tap_of {}
+set offsets {}
+dict for {pin corners} $registers {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    set start [$net getName]
+    if {![dict exists $tap_of $start]} {
+        set tap ""
+        while {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+            set driver [[$net getFirstOutput] getInst]
+            if {[string match *_tap [$driver getName]]} {
+                set tap $driver
+                break
+            }
+            set net [[$driver findITerm A] getNet]
+        }
+        dict set tap_of $start $tap
+    }
+    set tap [dict get $tap_of $start]
+    if {$tap eq ""} {
+        error "eco: no tap above [get_full_name $pin]"
+    }
+    dict lappend offsets [$tap getName] [expr {[sta::time_sta_ui [dict get $corners slow]] - $reference}]
+}
+
+set trimmed 0
+dict for {tap_name values} $offsets {
+    set latest   [tcl::mathfunc::max {*}$values]
+    set earliest [tcl::mathfunc::min {*}$values]
+    set tap   [$block findInst $tap_name]
+    set input [$tap findITerm A]
+    set count 0
+    while {$latest > $window} {
+        set driver [[$input getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match *_pad_* [[$driver getInst] getName]]} break
+        set pad [$driver getInst]
+        set pad_in [$pad findITerm A]
+        set step [expr {[slow_arrival [get_pins [$pad getName]/X]] - [slow_arrival [get_pins [$pad getName]/A]]}]
+        if {$earliest - $step < -$window} break
+        set feed [$pad_in getNet]
+        set output [$driver getNet]
+        $input disconnect
+        $input connect $feed
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $output
+        dict set changed [$feed getName] $feed
+        set latest   [expr {$latest - $step}]
+        set earliest [expr {$earliest - $step}]
+        incr count
+        incr trimmed
+    }
+    puts [format "eco: %-28s %4d registers %+.3f to %+.3f ns, %d pads removed" $tap_name \
+        [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $count]
+}
+puts [format "eco: tiles' mean arrival %.3f ns at slow; %d pads removed" $reference $trimmed]
+
 # Placement and connections of every instance before the repair
 set before {}
 foreach inst [$block getInsts] {
@@ -222,6 +366,81 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: $sized drivers of SRAM inputs made stronger"
+
+# Nets near their driver's capacitance limit. The routing below moves
+# every signal wire, and a net that was under the limit here can end over
+# it: a bus register's output, at 268 fF of 300 fF here, ended at 335 fF
+# at sign-off (release run of 2026-12-24). repair_design judges by
+# estimated wires (EST-0027), and a second repair_design after the
+# strengthening above changed nothing, so a driver that carries more than
+# 85% of its limit at the slow corner, with the extracted wires, gets the
+# smallest cell of its kind that carries the load within 85% of its own
+# limit (a scan flop of size 2 has the same clock pin as size 1 and twice
+# the limit).
+set channel [open $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib r]
+set ::liberty_text [read $channel]
+close $channel
+
+proc capacitance_limit {master} {
+    if {[dict exists $::capacitance_limits $master]} {
+        return [dict get $::capacitance_limits $master]
+    }
+    set start [string first "cell ($master)" $::liberty_text]
+    set limit ""
+    if {$start >= 0} {
+        set end [string first "\n  cell (" $::liberty_text [expr {$start + 1}]]
+        if {$end < 0} {
+            set end end
+        }
+        if {![regexp {max_capacitance : ([0-9.]+)} [string range $::liberty_text $start $end] -> limit] &&
+            ![regexp {default_max_capacitance : ([0-9.]+)} $::liberty_text -> limit]} {
+            error "eco: no max_capacitance for $master"
+        }
+    }
+    dict set ::capacitance_limits $master $limit
+    return $limit
+}
+set ::capacitance_limits {}
+
+set cap_share 0.85
+set slow_scene [sta::find_scene slow]
+set upsized 0
+set heavy 0
+foreach sta_net [get_nets *] {
+    set net [sta::sta_to_db_net $sta_net]
+    if {[$net getSigType] ne "SIGNAL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set limit  [capacitance_limit $master]
+    if {$limit eq ""} continue
+    set load [expr {1e12 * [$sta_net capacitance $slow_scene max]}]
+    if {$load <= $cap_share * $limit} continue
+    incr heavy
+    set stronger $master
+    if {[regexp {^(sg13g2_\w+)_(\d+)$} $master -> kind drive]} {
+        foreach candidate {2 4 8 16} {
+            set cell ${kind}_$candidate
+            if {$candidate <= $drive || [capacitance_limit $cell] eq ""} continue
+            if {$cell in $::env(DONT_USE_CELLS)} continue
+            set stronger $cell
+            if {$load <= $cap_share * [capacitance_limit $cell]} break
+        }
+    }
+    puts [format "eco: %s (%s) drives %.1f fF, limit %.0f fF%s" [$inst getName] $master \
+        [expr {1000 * $load}] [expr {1000 * $limit}] \
+        [expr {$stronger ne $master ? ", made $stronger" : ", not sized"}]]
+    if {$stronger ne $master} {
+        set cell [get_cells -of_objects [get_pins -of_objects $sta_net -filter "direction == output"]]
+        if {[llength $cell] != 1} {
+            error "eco: [llength $cell] drivers found on [get_full_name $sta_net]"
+        }
+        replace_cell $cell $stronger
+        incr upsized
+    }
+}
+puts "eco: $heavy nets above [expr {round(100 * $cap_share)}]% of their driver's capacitance limit, $upsized drivers made stronger"
 
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.03
