@@ -175,7 +175,7 @@ layers and the power grid.
      - serious
      - The ECO stage removes diodes more than 50 um from every gate of their net and buffers that drive diodes alone, and repairs the nets again with sign-off's parasitics.
      - Top sign-off run, electrical check.
-     - partly: one pin of the register bus stays over the capacitance limit (335.2 fF), see runs (2026-12-24-release)
+     - passed: the top's electrical check passes in the release run at 5ae38c3; in the run before it one register-bus pin was over the capacitance limit (335.2 fF), closed by the ECO's rule for drivers above 85% of their limit, see runs (2026-12-24-bf_top-eco, 2026-12-24-release-signed)
    * - C2
      - The ECO stage had not run when the change was read.
      - serious

@@ -18,10 +18,10 @@ and their behaviour are given in "Morondava-BF ports and registers", and the
 function, timing schedule and floorplan in "Morondava-BF receive beamformer
 datasheet".
 
-The block is not signed off. The tile passes its whole sign-off run. The
-top passes every check of its sign-off run but one pin over the
-capacitance limit, and flat timing misses two figures by a few
-picoseconds (section 9). Each figure here names the run that gave it. The
+Release 1.0 is signed off at both levels: the tile and the top each pass
+their whole sign-off run, and flat timing of the top across its tiles
+passes (Release run at 5ae38c3, 2026-12-24). Each figure here names the
+run that gave it. The
 views are written from the final databases of that run (section 8), and the
 manifest beside them names the commit.
 
@@ -118,8 +118,8 @@ following table.
 =========  ==========  ==================  ===================================================
 Level      Limit       Measured            Run
 =========  ==========  ==================  ===================================================
-bf_tile    1.5%        0.060% (0.72 mV)    Release run, 2026-12-24, tile sign-off
-bf_top     1.5%        0.53% (6.4 mV)       Release run, 2026-12-24, top sign-off
+bf_tile    1.5%        0.060% (0.72 mV)    Release run at 5ae38c3, tile sign-off
+bf_top     1.5%        0.53% (6.4 mV)       Release run at 5ae38c3, top sign-off
 =========  ==========  ==================  ===================================================
 
 4. Clocks
@@ -144,22 +144,22 @@ table, from the pin to the registers of all levels.
 ========================================  ===========  ===========  ==========
 Figure                                    Slow         Fast         Limit
 ========================================  ===========  ===========  ==========
-Latest insertion, ``clk``                 3.498 ns     1.443 ns     5.1 ns
-Mean insertion, all ``clk`` registers     3.157 ns     1.296 ns     none
-Mean insertion, top's ``clk`` registers   3.187 ns     1.317 ns     none
-Mean insertion, ``reg_clk`` registers     3.250 ns     1.341 ns     none
-Port registers of ``clk``                 3.050 to     1.266 to     none
-                                          3.310 ns     1.365 ns
-Skew, all ``clk`` registers               0.432 ns     0.179 ns     0.6 ns
+Latest insertion, ``clk``                 3.442 ns     1.421 ns     5.1 ns
+Mean insertion, all ``clk`` registers     3.160 ns     1.296 ns     none
+Mean insertion, top's ``clk`` registers   3.182 ns     1.314 ns     none
+Mean insertion, ``reg_clk`` registers     3.259 ns     1.344 ns     none
+Port registers of ``clk``                 3.058 to     1.268 to     none
+                                          3.212 ns     1.330 ns
+Skew, all ``clk`` registers               0.360 ns     0.152 ns     0.6 ns
 ========================================  ===========  ===========  ==========
 
 The figures come from the flat timing check of the release run (Release
-run, 2026-12-24, "Flat timing"), and the port registers' range is the mean
+run at 5ae38c3, 2026-12-24), and the port registers' range is the mean
 of all registers plus the least and greatest offsets that the same run
 lists for them. The port budgets count from the clock arrival at a register
 near the mean of the top's own registers in the constraints. The chip
 should therefore balance its registers that face the block's ports against
-3.19 ns (slow) and 1.32 ns (fast) of ``clk`` insertion, and 3.25 ns and
+3.18 ns (slow) and 1.31 ns (fast) of ``clk`` insertion, and 3.26 ns and
 1.34 ns of ``reg_clk`` insertion.
 
 5. Resets
@@ -207,7 +207,7 @@ n = 21                 ``reg_clk``  260              register bus
 The longest chain loads in 475 cycles, 19.0 us at 25 MHz. The chain lengths
 come from the scan shift simulation (``make scan-shift-bf_top``), which
 shifted a pattern through all 22 chains of the placed top and passed in the
-release run (Release run, 2026-12-24).
+release run (Release run at 5ae38c3, 2026-12-24).
 It was not run on the routed netlist. The shift constraints leave a quarter
 of the 40 ns period to the tester on every pin, and the functional
 constraints leave half a ``clk`` period on the test pins.
@@ -317,21 +317,10 @@ The views leave out the following, which the chip must allow for.
 9. Open misses
 ==============
 
-The open misses of the block are given in the following table, taken from
-the project's pending list. Each row is removed when a run shows the miss
-closed.
+The project's pending list is empty: no check of either level's sign-off
+and no check of the project's own is open (Release run at 5ae38c3,
+2026-12-24). The earlier release run at a19e14c left one capacitance pin
+of the top and two flat-timing figures open; the top's ECO stage closed
+them (ECO trials, 2026-12-24).
 
-========================  ==============================================  ==============================
-Item                      Figure                                          Run
-========================  ==============================================  ==============================
-Capacitance of bf_top     335.2 fF against 300 fF at the slow corner on   Release run, 2026-12-24, top
-                          ``u_regs.table_write_data[1]/Q``, the           sign-off
-                          register bus that feeds the delay tables
-Removal, flat             -0.014 ns in the shift mode at the fast         Release run, 2026-12-24,
-                          corner, from the reset pins to their first      "Flat timing"
-                          registers
-Port registers, flat      the latest ``clk`` port register 0.153 ns       as above
-                          after the mean of all registers against
-                          0.15 ns (slow corner)
-========================  ==============================================  ==============================
 

@@ -688,4 +688,12 @@ the top's in flat timing. The SRAM clock pins are scheduled 0.2 ns early.
 A local tree whose root buffer drives more than the kit's fanout limit of
 8 is split by position behind buffers of its own before the balance.
 ``reg_clk`` gets the same structure and is padded to the same arrival as
-``clk``.
+``clk``. The padding is counted on estimated wires at the clock-tree stage,
+in steps of about 0.11 ns at the slow corner. The top's ECO stage
+(``flow/bf_top/eco.tcl``) measures every tap group again on the layout
+extracted as sign-off extracts it, against the tiles' mean arrival (the
+arrival at each tile's clock pin plus its insertion), and takes pads off a
+group whose latest register is more than 0.12 ns after that mean, as long
+as its earliest register stays within 0.12 ns before it. This leaves
+30 ps of the plan's 0.15 ns window for the top's share of the mean and for
+the rerouting of the clock wires.

@@ -7,6 +7,13 @@
 Release run, 2026-12-24
 ==============================
 
+This record is kept as it was written for the release run at ``a19e14c``,
+which was not signed off. The shift-mode miss that it calls a removal
+check is a hold check at the data pin of the reset synchronizer's first
+stage, and the capacitance pin was not ahead of the strengthened SRAM
+drivers (``2026-12-24-bf_top-eco.rst``). Release 1.0, signed off at both
+levels, is recorded in ``2026-12-24-release-signed.rst``.
+
 Each release attempt was a fresh clone of the repository with an empty build
 folder, in which ``make signoff`` (``scripts/signoff.sh``) built both levels
 to GDS, ran both sign-off runs, built the hand-off views and ran every check

@@ -57,6 +57,9 @@ Date        Run                              Stage       WNS (ns)  TNS (ns)  Hol
 2026-12-24  bf_top, Metal5 bands (run l)     final       -0.433    -1.205    +0.002    0         0      237,290
 2026-12-24  bf_top, margins, test_mode (m)   final       +0.462    0.00      -0.029    0         0      239,590
 2026-12-24  bf_top, release (ECO at 75%)     final       +0.513    0.00      +0.006    0         0      239,820
+2026-12-24  bf_top, ECO trial 1 (tap trim)   final       not kept  not kept  not kept  0         0      not recorded
+2026-12-24  bf_top, ECO trial 3 (85% cap)    final       +0.456    0.00      +0.041    0         0      239,846
+2026-12-24  bf_top, release 1.0 (5ae38c3)    final       +0.456    0.00      +0.041    0         0      239,846
 ==========  ===============================  ==========  ========  ========  ========  ========  =====  ============
 
 The last two bf_tile rows and the routed bf_top row give sign-off figures
@@ -76,5 +79,8 @@ runs and flat timing. The 2026-12-24 rows are the closure runs of the top
 (``2026-12-24-bf_top-closure.rst``): rows at global route give the flow's
 estimate with its setup margin, the detailed-route rows the router's
 markers when the run was stopped, and the final rows sign-off figures.
-The release row is the released commit, recorded in
-``2026-12-24-release.rst`` with the attempts before it.
+The row "release (ECO at 75%)" is the first release run, recorded in
+``2026-12-24-release.rst`` with the attempts before it, and not signed off.
+The ECO trials on a copy of its build are in ``2026-12-24-bf_top-eco.rst``,
+and release 1.0, signed off at both levels, in
+``2026-12-24-release-signed.rst``.

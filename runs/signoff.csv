@@ -15,16 +15,16 @@ bf_tile,timed_endpoints,7924
 bf_tile,wire_length_um,535900
 bf_top,bench_cycles,21639
 bf_top,bench_cycles_per_sum,2
-bf_top,cell_area_um2,239818
+bf_top,cell_area_um2,239846
 bf_top,core_area_um2,3.0875e+06
 bf_top,die_area_um2,3.125e+06
 bf_top,excepted_endpoints,12
 bf_top,exceptions,8
-bf_top,hold_slack_ns,0.005834
+bf_top,hold_slack_ns,0.040757
 bf_top,max_delays_ns,21.4284
 bf_top,period_ns,7.1428
-bf_top,power_mw,75.2415
-bf_top,setup_slack_ns,0.513007
+bf_top,power_mw,75.2357
+bf_top,setup_slack_ns,0.455845
 bf_top,synth_cells,3926
 bf_top,timed_endpoints,10174
-bf_top,wire_length_um,1.21914e+06
+bf_top,wire_length_um,1.219e+06

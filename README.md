@@ -20,18 +20,15 @@ fill cells included): the eight sample buffers in pairs along the north,
 the four tiles, and the two delay tables in the south band, drawn by
 `scripts/layout_picture.py` from the final database.
 
-**Release 1.0** is the design at commit `a19e14c`, and every figure below
-comes from its release run (`runs/2026-12-24-release.rst`): `make signoff`
-and `make handoff` from a clean checkout with an empty build folder.
-**It is not signed off.** `bf_tile` passes its whole sign-off run
-(`SIGNOFF PASS`). The top's sign-off run passes every check but one, since
-one pin of the register bus is over the capacitance limit (335.2 fF
-against 300 fF). Flat timing misses a removal check of the reset pins in
-the shift mode by 14 ps and the port-register window by 3 ps. Both misses
-stand in `signoff/pending` with their figures and causes under the
-three-attempt rule, and the release goes out from this routed database.
-`signoff run --release` gives `SIGNOFF PASS` for `bf_tile` and fails
-`bf_top` on the same pin.
+**Release 1.0** is the design at commit `5ae38c3`, and every figure below
+comes from its release run (`runs/2026-12-24-release-signed.rst`): `make
+signoff` and `make handoff` from a clean checkout with an empty build
+folder. **Both levels are signed off:** `bf_tile` and `bf_top` each give
+`SIGNOFF PASS`, and every check of the project's own passes, flat timing
+with its clock figures included. `signoff/pending` is empty.
+`signoff run --release` gives `SIGNOFF PASS` at both levels
+(`runs/2026-12-24-release-signed.rst`). An earlier release run at
+`a19e14c`, not signed off, is kept in `runs/2026-12-24-release.rst`.
 
 **RTL freeze.** The files in `rtl/` are unchanged since commit `42eefc0`.
 An RTL change needs a reason from a report, a review or a failing test. The
@@ -48,25 +45,25 @@ netlists.
 
 | Target | Required | Measured | Check |
 |---|---|---|---|
-| Sign-off, both levels | `SIGNOFF PASS` | tile: `SIGNOFF PASS` (29 checks); top: not signed off, 29 checks pass, electrical fails on one pin (335.2 fF against 300 fF) | `signoff run` |
-| Core clock, slow corner with 5% OCV | 7.1428 ns, WNS >= 0 | tile +0.281 ns; top +0.513 ns; flat +0.310 ns | sign-off `slack`, `make flat-timing` |
-| Hold, fast corner | >= 0 | tile +0.050 ns; top +0.006 ns; flat +0.039 ns in the functional mode, -0.014 ns removal from the reset pins in the shift mode | as above |
+| Sign-off, both levels | `SIGNOFF PASS` | tile: `SIGNOFF PASS` (28 checks); top: `SIGNOFF PASS` (30 checks) | `signoff run` |
+| Core clock, slow corner with 5% OCV | 7.1428 ns, WNS >= 0 | tile +0.281 ns; top +0.456 ns; flat +0.310 ns | sign-off `slack`, `make flat-timing` |
+| Hold, fast corner | >= 0 | tile +0.050 ns; top +0.041 ns; flat +0.041 ns in the functional and the shift mode | as above |
 | Throughput | one sum every 2 cycles | 2.0 cycles per sum | sign-off bench, figure `bench_cycles_per_sum` |
 | Latency, buffer read to output | at most 13 cycles | 8 cycles at most over 44,852 sums in 11 runs | `make latency` (matched in the model's order) |
 | Sample valid to effect | at most 3 cycles | 3 (buffer write at edge 3) | specification 6.1, run `test=drops` |
 | Random sample-valid drops | 200 drops, bit-exact, RTL and final netlist | pass at both levels on RTL and on the synthesized and final netlists | sign-off `bench` and `gatesim`, run `test=drops,seed=7` |
 | Cells per tile | about 15,000 (limit 30,000) | 10,509 at synthesis, 13,544 placed | tile sign-off |
-| Cells at the top | about 13,000 (limit 26,000) | 3,926 at synthesis, 13,531 placed without fill (14 macros, 3,162 antenna diodes and the ties included) | top sign-off |
+| Cells at the top | about 13,000 (limit 26,000) | 3,926 at synthesis, 13,518 placed without fill (14 macros, 3,162 antenna diodes and the ties included) | top sign-off |
 | Outline | 2:1, long edges north and south | 2,500 x 1,250 um | `make check-floorplan-top` |
 | Tile start utilization | 58% | 58.0% at the floorplan, 63.8% final | floorplan check, tile sign-off |
 | Channels between tiles | at most 40 um | 39.84 um | `make check-floorplan-top` |
-| Clock insertion delay, flat | at most 5.1 ns | 3.498 ns (slow), 1.443 ns (fast) | `make flat-timing` |
-| Clock skew, flat | at most 0.6 ns | 0.432 ns (slow), 0.179 ns (fast) | `make flat-timing` |
-| Port registers against their clock's mean | within 0.15 ns | clk -0.107 to +0.153 ns (slow, misses by 3 ps), -0.030 to +0.069 ns (fast); reg_clk -0.070 to +0.096 ns | `make flat-timing` |
-| reg_clk mean against clk mean | within 0.3 ns | +0.093 ns (slow), +0.045 ns (fast) | `make flat-timing` |
+| Clock insertion delay, flat | at most 5.1 ns | 3.442 ns (slow), 1.421 ns (fast) | `make flat-timing` |
+| Clock skew, flat | at most 0.6 ns | 0.360 ns (slow), 0.152 ns (fast) | `make flat-timing` |
+| Port registers against their clock's mean | within 0.15 ns | clk -0.102 to +0.052 ns (slow), -0.028 to +0.034 ns (fast); reg_clk -0.067 to +0.088 ns (slow), -0.032 to +0.044 ns (fast) | `make flat-timing` |
+| reg_clk mean against clk mean | within 0.3 ns | +0.099 ns (slow), +0.047 ns (fast) | `make flat-timing` |
 | Static IR drop | 1.5% per level, 3% in all | tile 0.060%, top 0.53% (VDD), 0.38% (VSS) (fed at the die edges only) | sign-off `ir` |
 | Routing, DRC, LVS, antennas | clean | tile clean; top routing, DRC, LVS and antennas pass at sign-off; `make antenna-strict` passes with no gate over the allowance | sign-off, `make antenna-strict` |
-| Power | none | tile 9.05 mW, top 75.2 mW (tiles included) | sign-off `power` |
+| Power | none | tile 9.05 mW, top 75.24 mW (tiles included) | sign-off `power` |
 | Function at both levels | design, bench, coverage, mutants | pass; tile 100% lines and branches, 30 of 30 mutants; top 100% lines, 99.3% branches, 29 of 30 mutants | `make ci`, sign-off runs |
 
 `ELEMENTS` is 64. The first syntheses gave 10,509 cells per tile at 64 and
@@ -116,7 +113,9 @@ levels, the four-state simulation, the latency bound and tag order
 (`make antenna-strict`) and the floorplan targets of both levels
 (`make check-floorplan`, `make check-floorplan-top`), each with its bad
 input. It exits with 0 only when both levels say `SIGNOFF PASS` and every
-check passes. The release run from a clean clone and its later attempts are recorded in `runs/2026-12-24-release.rst`.
+check passes. The release runs from a clean clone are recorded in
+`runs/2026-12-24-release.rst` (at `a19e14c`, not signed off) and
+`runs/2026-12-24-release-signed.rst` (release 1.0).
 
 `make handoff` writes the GDS, LEF, Liberty at three corners, both
 netlists, SPEF and SDC of both levels to `build/handoff/LEVEL/` from the
@@ -135,8 +134,20 @@ power-sources` the sign-off feed points from the floorplans.
 The following are open or rest on a workaround, and are stated here so
 that they are not mistaken for results.
 
-* The top is not signed off: one pin of the register bus, `u_regs.table_write_data[1]/Q`, drives 335.2 fF at the slow corner against the kit's 300 fF. The ECO stage strengthens the drivers of SRAM inputs that are near their own slew limit, and its repair runs on estimated parasitics for the nets it changes. Three settings were tried (80%, 65%, 75% of the SRAM limit), and each left a pin over a limit.
-* Flat timing misses two figures: a removal check from the reset pins in the shift mode (-0.014 ns at the fast corner), which the flow never times because the functional constraints exclude the reset pins from hold, and the latest `clk` port register 0.153 ns after the mean of all registers against 0.15 ns.
+* The top's ECO stage (`flow/bf_top/eco.tcl`) closes the last misses of
+  the flow on the routed database: delay cells ahead of the reset
+  synchronizers (the functional constraints exclude the reset pins from
+  hold), pads taken off clock taps that came out late on the extracted
+  layout, and stronger cells for drivers above 85% of their capacitance
+  limit. The last rule exists because `repair_design` judges by estimated
+  wires in that session, and the full reroute after it lengthened a
+  register-bus net from 268 fF to 335 fF in the release run before
+  (`runs/2026-12-24-bf_top-eco.rst`). One output register,
+  `u_regs.s_axi_rdata[15]`, drives 569 fF of its 600 fF at the ECO's
+  extraction and has no larger size; sign-off passed it.
+* The ECO's tap trim measures against the tiles' mean arrival, since the
+  session cannot see the registers inside the tiles; flat timing judges
+  the result against the mean of all registers.
 * The global router closes every layer over a block, whatever its abstract
   says. The tile is typed as a cover for each call of the global router
   (`flow/bf_top/route.tcl`), so that the top can route on Metal5 over it.
