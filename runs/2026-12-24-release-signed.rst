@@ -120,3 +120,11 @@ carries that file.
 The layout pictures ``bf_top-final.png`` and ``bf_tile-final.png`` were
 drawn by ``scripts/layout_picture.py`` from the final databases of this run
 (DEF written by OpenROAD).
+
+``signoff run --release`` was then run at both levels on the same build,
+at commit ``379990f`` (the figures' commit with these records; the design
+files equal those of ``5ae38c3``), each into a folder of its own, the tile
+on CPUs 8 to 14 and the top on CPUs 0 to 7::
+
+   SIGNOFF PASS bf_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS bf_top: 31 passed; not applicable: frozen, rebuilt, faults

@@ -26,8 +26,8 @@ signoff` and `make handoff` from a clean checkout with an empty build
 folder. **Both levels are signed off:** `bf_tile` and `bf_top` each give
 `SIGNOFF PASS`, and every check of the project's own passes, flat timing
 with its clock figures included. `signoff/pending` is empty.
-`signoff run --release` gives `SIGNOFF PASS` at both levels
-(`runs/2026-12-24-release-signed.rst`). An earlier release run at
+`signoff run --release` gives `SIGNOFF PASS` at both levels at commit
+`379990f`, which adds only these records (`runs/2026-12-24-release-signed.rst`). An earlier release run at
 `a19e14c`, not signed off, is kept in `runs/2026-12-24-release.rst`.
 
 **RTL freeze.** The files in `rtl/` are unchanged since commit `42eefc0`.
