@@ -162,7 +162,7 @@ $(views_targets): views-%: $(VIEWS_FROM)-%
 # Checks
 # ============================================================================
 
-.PHONY: ci-flow check-floorplan check-floorplan-bad early-bf_tile early-bf_top
+.PHONY: ci-flow check-floorplan check-floorplan-bad check-floorplan-spares-bad early-bf_tile early-bf_top
 
 ci-flow: place-bf_tile
 	@$(call check_floorplan,bf_tile)
@@ -186,6 +186,18 @@ check-floorplan-bad:
 	fi
 	grep -E '^FAIL pins:' $(call work,bf_tile)/check_bad.log
 	echo "check-floorplan-bad: the pin on the wrong edge was reported"
+
+# A spare flop's clock pin is moved to its cluster's low tie in memory. The
+# target passes only when the check fails and names that pin.
+check-floorplan-spares-bad:
+	@if CHECK_FAULT=spare_clock $(call check_floorplan,bf_tile) > $(call work,bf_tile)/check_spares_bad.log 2>&1; then
+	    cat $(call work,bf_tile)/check_spares_bad.log
+	    echo "check-floorplan-spares-bad: the check passed a spare flop without a clock"
+	    exit 1
+	fi
+	grep -E '^  spare_00_sdfrbpq_1_0/CLK is not on a clock' $(call work,bf_tile)/check_spares_bad.log
+	grep -E '^FAIL spares:' $(call work,bf_tile)/check_spares_bad.log
+	echo "check-floorplan-spares-bad: the spare flop without a clock was reported"
 
 early-bf_tile: place-bf_tile
 	signoff run signoff/bf_tile.toml --early $(call work,bf_tile)/placed.odb
@@ -234,13 +246,14 @@ help:
 	@echo "  synth-BLOCK floorplan-BLOCK place-BLOCK cts-BLOCK route-BLOCK final-BLOCK"
 	@echo "  views-BLOCK [VIEWS_FROM=final]   LEF abstract and Liberty per corner"
 	@echo "Checks:"
-	@echo "  ci-flow check-floorplan check-floorplan-bad early-bf_tile early-bf_top"
+	@echo "  ci-flow check-floorplan check-floorplan-bad check-floorplan-spares-bad early-bf_tile early-bf_top"
 	@echo "  check-floorplan-top check-floorplan-top-bad latency latency-bad"
 	@echo "  flat-timing flat-timing-bad scan-shift-BLOCK scan-shift-bad four-state four-state-bad"
 	@echo "  cases cases-check ci power-sources table-meet table-meet-bad latency-tag-bad"
 	@echo "  antenna-strict antenna-strict-bad   antennas of the merged top GDS, diodes per layer"
 	@echo "  signoff   both levels to GDS, both sign-off runs and every check above"
-	@echo "  handoff   GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in build/handoff/"
+	@echo "  handoff   GDS, LEF, Liberty, netlists, SPEF, SDC, chain and spare lists in build/handoff/"
+	@echo "  handoff-timing-bad   the hand-off timing check on an SDC with one budget removed"
 	@echo "Outputs under build/flow/BLOCK/:"
 	@echo "  synth.v placed.odb final.odb final.gds final.v views/"
 

@@ -415,7 +415,8 @@ Scan is full scan with mux-D flip-flops. ``test_mode`` bypasses the reset
 synchronizers and opens every clock gate, and ``scan_en`` selects shift.
 Chains stay within one clock domain and hold at most about 600 flip-flops
 each, which loads in 24 us at 25 MHz. The tile has four chains and the top
-routes them to its own scan ports beside its own chains.
+routes them to its own scan ports beside its own chains. The spare
+flip-flops (section 10.8) are in no chain.
 
 10. Floorplan
 =============
@@ -697,3 +698,75 @@ group whose latest register is more than 0.12 ns after that mean, as long
 as its earliest register stays within 0.12 ns before it. This leaves
 30 ps of the plan's 0.15 ns window for the top's share of the mean and for
 the rerouting of the clock wires.
+
+10.8 Spare cells
+----------------
+
+Both levels carry clusters of spare cells, so that a late change of
+function can be made in the metal layers alone. A cluster holds the cells
+given in the following table. Every input is tied, and the outputs are
+left open. One ``sg13g2_tielo`` and one ``sg13g2_tiehi`` serve the whole
+cluster. Instance names begin with ``spare_`` and give the cluster number.
+
+====================  =====  =========================================
+Cell                  Count  Inputs
+====================  =====  =========================================
+``sg13g2_nand2_1``    2      high
+``sg13g2_nor2_1``     2      low
+``sg13g2_inv_1``      2      high
+``sg13g2_buf_1``      1      low
+``sg13g2_mux2_1``     1      low
+``sg13g2_a21oi_1``    1      low
+``sg13g2_o21ai_1``    1      high
+``sg13g2_xor2_1``     1      low
+``sg13g2_sdfrbpq_1``  1      D, SCD and SCE low, RESET_B high
+``sg13g2_tielo``      1
+``sg13g2_tiehi``      1
+====================  =====  =========================================
+
+The clusters are inserted right after global placement
+(``flow/lib/spares.tcl``), so that detailed placement, the clock tree,
+routing and fill work around them. Each cluster is first put on the placed
+cell nearest its point and then legalized with the rest. The combinational
+spares and the ties are ``dont_touch``, so that no repair step resizes,
+buffers or removes them. The spare flip-flops are not, because the tree
+builder stops on a ``dont_touch`` register.
+
+A spare flip-flop is clocked and out of reset, with D held low. On the
+clock it is a sink like any other register, so a change that uses it needs
+only its D and Q in metal. A flip-flop with a tied clock pin would be an
+unclocked register for the timing checks, and a change would then need a
+new clock wire, balanced by hand. The tree builder does not balance a sink
+that no path times, so a spare flip-flop can hang on an inner buffer of the
+tree and arrive early. In the tile 5 of the 20 arrive 0.17 to 0.19 ns
+before the mean of the registers at the slow corner and the others within
+0.08 ns of it (sign-off's slow parasitics of the release run), which a
+change that uses one must allow for. In the tile the spare flip-flops hang on the ungated ``clk`` net
+ahead of the clock gates. In the top each joins the nearest tap of its
+clock after the taps are built (section 10.7), so that the spares add no
+region of their own. Those beside the register block take ``reg_clk``,
+all others ``clk``. The spares are in no scan chain (section 9).
+
+The clusters lie on a grid of the core, with points inside a macro
+dropped, and points whose nearest cell lies in a channel narrower than
+60 um between macros dropped as well, since the tile channels carry the
+feeds and the clock wires. Further clusters sit where a late change is
+most likely, spread along the longer extent of the named group's placed
+cells, which are its registers and the few gates that keep the module's
+name. A further cluster can land near a grid cluster, as one of the
+feeders' does at the top. The placement is given in the following table.
+
+=======  ================================  ===========================================
+Level    Grid                              Further clusters
+=======  ================================  ===========================================
+Tile     3 x 4, pitch 189.9 x 159.7 um,    4 at the rounding and saturation
+         12 clusters                       registers (``u_subarray.sum_iq``), 4 at
+                                           the subarray accumulator
+                                           (``u_subarray.sum_i``, ``sum_q``)
+Top      8 x 4, pitch 311.3 x 310.0 um,    2 each beside the register block, the
+         12 clusters in the south and      sequencer, the feeders and the collector
+         north bands
+=======  ================================  ===========================================
+
+Each level thus holds 20 clusters of 14 cells, 280 cells in all, which is
+about 2% of its placed cells.

@@ -5,8 +5,9 @@
 # Run by openroad with CHECK_ROOT, CHECK_BLOCK (bf_tile or bf_top), CHECK_DB
 # (a placed or later database) and, for the tile, CHECK_CELLS (the cell
 # counts of its synthesis). CHECK_FAULT=pin_side adds a pin of the wrong edge
-# in memory, to show that a violation is reported, and CHECK_FAULT=tile_east
-# moves u_tile1 of the top 5 um east. Every rule prints PASS or FAIL, and any
+# in memory, to show that a violation is reported, CHECK_FAULT=tile_east
+# moves u_tile1 of the top 5 um east, and CHECK_FAULT=spare_clock moves the
+# clock pin of a spare flop to its cluster's low tie. Every rule prints PASS or FAIL, and any
 # FAIL exits non-zero.
 
 set root       $::env(CHECK_ROOT)
@@ -45,6 +46,7 @@ set targets {
         top_layer Metal4
         supply_layer Metal5
         chains 4
+        spare_clusters 20
     }
     bf_top {
         utilization_pct {}
@@ -64,6 +66,7 @@ set targets {
         top_layer Metal5
         supply_layer TopMetal1
         chains 6
+        spare_clusters 20
         aspect 2.0
         aspect_tolerance_pct 0.5
         channel_um 40.0
@@ -346,6 +349,7 @@ set flops {}
 set plain {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match spare_* [$inst getName]]} continue
     if {[$master isBlock] || [$master findMTerm CLK] eq "NULL" || [$master findMTerm Q] eq "NULL"} continue
     if {[string match *lgcp* [$master getName]] || [string match *sg13g2_dl* [$master getName]]} continue
     if {[$master findMTerm SCD] ne "NULL"} {
@@ -359,6 +363,94 @@ foreach inst [lrange $plain 0 4] {
 }
 result scan [expr {![llength $plain] && [llength $flops]}] \
     "[llength $flops] scan flops, [llength $plain] flops without scan"
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+# The cells of each cluster, as the specification gives them
+set spare_mix {
+    sg13g2_nand2_1 2  sg13g2_nor2_1 2  sg13g2_inv_1 2  sg13g2_buf_1 1
+    sg13g2_mux2_1 1  sg13g2_a21oi_1 1  sg13g2_o21ai_1 1  sg13g2_xor2_1 1
+    sg13g2_sdfrbpq_1 1  sg13g2_tielo 1  sg13g2_tiehi 1
+}
+
+# Clock port behind a clock pin, through buffers and inverters
+proc clock_port {iterm} {
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_(buf|inv|clkbuf)_} [[$inst getMaster] getName]]} break
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
+}
+
+if {$fault eq "spare_clock"} {
+    set victim [[$block findInst spare_00_sdfrbpq_1_0] findITerm CLK]
+    set low [$block findNet spare_00_low]
+    $low setDoNotTouch 0
+    $victim disconnect
+    $victim connect $low
+    puts "Fault: spare_00_sdfrbpq_1_0/CLK moved to spare_00_low"
+}
+
+# Each cluster holds the mix with one tie of each polarity, every input of
+# a spare is on its own cluster's ties, the combinational spares and ties
+# are dont_touch, and each flop is free of it and clocked from a clock pin.
+set clusters {}
+set spare_faults {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^spare_(\d+)_} $name -> cluster]} continue
+    set master [[$inst getMaster] getName]
+    dict set clusters $cluster $master [expr {[dict exists $clusters $cluster $master] ? [dict get $clusters $cluster $master] + 1 : 1}]
+    set flop [expr {[$inst findITerm CLK] ne "NULL"}]
+    if {$flop == [$inst isDoNotTouch]} {
+        lappend spare_faults "$name has the wrong dont_touch"
+    }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "CLK"} {
+            set port [clock_port $iterm]
+            if {$port ni {clk reg_clk}} {
+                lappend spare_faults "$name/CLK is not on a clock (reaches '$port')"
+            }
+            continue
+        }
+        set net [$iterm getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL" || ![regexp "^spare_${cluster}_tie_(low|high)\$" [[$driver getInst] getName]]} {
+            lappend spare_faults "$name/$pin is not on a tie of its cluster"
+        }
+    }
+}
+set spares 0
+dict for {cluster cells} $clusters {
+    set mix [dict create {*}$spare_mix]
+    foreach master [lsort -unique [concat [dict keys $cells] [dict keys $mix]]] {
+        set have [expr {[dict exists $cells $master] ? [dict get $cells $master] : 0}]
+        set want [expr {[dict exists $mix $master] ? [dict get $mix $master] : 0}]
+        incr spares $have
+        if {$have != $want} {
+            lappend spare_faults "cluster $cluster has $have $master, wanted $want"
+        }
+    }
+}
+foreach line [lrange $spare_faults 0 9] {
+    puts "  $line"
+}
+set wanted_clusters [dict get $target spare_clusters]
+result spares [expr {[dict size $clusters] == $wanted_clusters && ![llength $spare_faults]}] \
+    "[dict size $clusters] clusters of spare cells, $spares cells, wanted $wanted_clusters; [llength $spare_faults] faults"
 
 # A chain is traced from its scan output back through the scan inputs.
 set chains 0

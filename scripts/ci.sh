@@ -82,10 +82,10 @@ function_pid=$!
 step flow_tile make --no-print-directory ci-flow
 step floorplan_check make --no-print-directory check-floorplan
 step floorplan_check_fails make --no-print-directory check-floorplan-bad
+step floorplan_spares_fails make --no-print-directory check-floorplan-spares-bad
 
-# Scan shift through every tile chain and four-state reset check
-step scan_shift make --no-print-directory scan-shift-bf_tile
-step scan_shift_fails make --no-print-directory scan-shift-bad
+# Four-state reset check. The scan shift needs the final databases and
+# their chain lists, so it runs in make signoff only.
 step four_state make --no-print-directory four-state
 step four_state_fails make --no-print-directory four-state-bad
 

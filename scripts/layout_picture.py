@@ -1,5 +1,5 @@
 # ============================================================================
-# layout_picture.py   Layout picture of a placed level from its DEF
+# layout_picture.py   Layout picture of a level from its DEF
 # ============================================================================
 
 import os
@@ -20,6 +20,7 @@ cfg.produce_special_routing = False
 cfg.produce_routing = False
 cfg.produce_placement_blockages = True
 cfg.placement_blockage_layer = "PLACEMENT_BLK (201/0)"
+cfg.instance_property_name = 1
 view = pya.LayoutView()
 view.load_layout(os.environ["DEF"], opt, True)
 layout = view.cellview(0).layout()
@@ -28,6 +29,15 @@ outline = layout.find_layer(200, 0)
 die = layout.layer(202, 0)
 top.shapes(die).insert(top.bbox())
 top.shapes(outline).clear()
+
+# Spare cells as red squares, large enough to see at the picture's scale
+spares = layout.layer(203, 0)
+mark = int(float(os.environ.get("MARK", "6")) / layout.dbu / 2)
+for inst in top.each_inst():
+    name = str(inst.property(1) or "")
+    if name.startswith("spare_"):
+        centre = inst.bbox().center()
+        top.shapes(spares).insert(pya.Box(centre.x - mark, centre.y - mark, centre.x + mark, centre.y + mark))
 view.add_missing_layers()
 view.max_hier()
 keep = {"OUTLINE", "PLACEMENT_BLK"}
@@ -35,8 +45,10 @@ it = view.begin_layers()
 while not it.at_end():
     lp = it.current()
     info = lp.source
-    lp.visible = any(k in info for k in keep) or "200/0" in info or "201/0" in info
-    if "202/0" in info:
+    lp.visible = any(k in info for k in keep) or "200/0" in info or "201/0" in info or "203/0" in info
+    if "203/0" in info:
+        lp.visible = True; lp.fill_color = 0xe02020; lp.frame_color = 0xa00000; lp.dither_pattern = 0
+    elif "202/0" in info:
         lp.visible = True; lp.fill_color = 0xffffff; lp.frame_color = 0x000000; lp.dither_pattern = 1; lp.width = 2
     elif "201/0" in info:
         lp.fill_color = 0xffa0a0; lp.frame_color = 0xff0000; lp.dither_pattern = 3

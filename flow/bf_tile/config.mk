@@ -65,7 +65,7 @@ export PDN_TCL            = $(BLOCK_DIR)/pdn.tcl
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY_LB_ADDON = 0.15
-export POST_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/lib/stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(BLOCK_DIR)/place.tcl
 export TNS_END_PERCENT        = 100
 
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/supplies.tcl

@@ -5,6 +5,6 @@
 set ::project_root [file normalize [file join [file dirname [info script]] .. ..]]
 set ::scan_chains  4
 
-foreach library {scan pins} {
+foreach library {scan pins spares} {
     source $::project_root/flow/lib/$library.tcl
 }

@@ -105,7 +105,7 @@ proc route_points {hub_x x y} {
 proc sink_groups {net clock} {
     set groups {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} continue
+        if {[$iterm isOutputSignal] || [string match spare_* [[$iterm getInst] getName]]} continue
         set master [[$iterm getInst] getMaster]
         lassign [pin_xy $iterm] x y
         set band [expr {$y < $::tile_bottom ? "south" : ($y > $::tile_top ? "north" : "middle")}]
@@ -174,7 +174,28 @@ proc build_clock {clock} {
         }
         incr index
     }
-    puts "clock_tree: $clock has [expr {[llength $ends] / 2}] taps"
+    # Spare flops join the nearest tap of their clock, so that they add no
+    # region of their own.
+    set spares 0
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![string match spare_* [$inst getName]]} continue
+        lassign [pin_xy $iterm] x y
+        set best ""
+        foreach name $taps {
+            set tap_net [$block findNet $name]
+            lassign [[[$tap_net getFirstOutput] getInst] getLocation] tap_x tap_y
+            set distance [expr {abs([um $tap_x] - $x) + abs([um $tap_y] - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $tap_net
+                set best_distance $distance
+            }
+        }
+        $iterm disconnect
+        $iterm connect $best
+        incr spares
+    }
+    puts "clock_tree: $clock has [expr {[llength $ends] / 2}] taps and $spares spare flops"
     return $taps
 }
 

@@ -9,7 +9,8 @@
 # database as sign-off does, removes stray antenna diodes, buffers bare
 # scan inputs, delays the reset pins ahead of their synchronizers, trims
 # the clock taps that came out late, repairs, strengthens drivers near a
-# limit, and routes every signal net again.
+# limit, routes every signal net again, and strengthens the drivers that
+# the new routes leave over a limit.
 # It reads the routed database before fill cells and writes 5_route.odb,
 # so that it can be run again on the same input.
 
@@ -412,6 +413,7 @@ foreach sta_net [get_nets *] {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
     set inst   [$driver getInst]
+    if {[$inst isDoNotTouch]} continue
     set master [[$inst getMaster] getName]
     set limit  [capacitance_limit $master]
     if {$limit eq ""} continue
@@ -488,6 +490,218 @@ while {[check_antennas] && $rounds < 3} {
     repair_antennas
     detailed_route {*}$route_arguments
     incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+
+# ============================================================================
+# Slew and capacitance on the routed wires
+# ============================================================================
+
+# The routing above follows new guides, and some nets came out three times
+# as long as before it: a register-bus output carried 170 fF here before the
+# routing and 512 fF at sign-off, over its limit of 300 fF (run of
+# 2026-12-24 with spare cells). The routed database is therefore extracted
+# again in a session of its own, because an extraction in this session
+# drops the router's minimum-area patches. A gate above 85% of its
+# capacitance limit, or of a slew limit on its net, gets a stronger cell of
+# its kind (a buffer in front of an SRAM pin gets sg13g2_buf_16). A flop or
+# a tile output gets a buffer beside it instead, because a resized flop
+# would move its clock wire, and the first such round moved the arrival of
+# a table port register enough to miss hold at an SRAM by 12 ps. Hold
+# misses at the fast corner are repaired in the same round. The other cells
+# stay locked while the new ones are legalized, and only the touched signal
+# nets are routed again. This repeats until nothing is over, three rounds
+# at most.
+set extract_script $::env(RESULTS_DIR)/5_4_eco_extract.tcl
+set channel [open $extract_script w]
+puts $channel "read_db \$::env(ECO_ROUTED_DB)"
+puts $channel "dict for {layer ohms} {$cut_resistance} {"
+puts $channel "    \[\[ord::get_db_tech\] findLayer \$layer\] setResistance \$ohms"
+puts $channel "}"
+puts $channel "define_process_corner -ext_model_index 0 X"
+puts $channel "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules"
+puts $channel "write_spef \$::env(ECO_ROUTED_SPEF)"
+close $channel
+
+proc violations {kind} {
+    sta::redirect_string_begin
+    report_check_types -max_$kind -violators -no_line_splits -digits 4
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+# A driver's next cell of its kind, or the strongest buffer for an SRAM pin
+proc stronger_cell {master sram} {
+    if {$sram && [regexp {^sg13g2_buf_[1248]$} $master]} {
+        return sg13g2_buf_16
+    }
+    if {![regexp {^(sg13g2_\w+)_(\d+)$} $master -> kind drive]} {
+        return ""
+    }
+    foreach candidate {2 4 8 16} {
+        set cell ${kind}_$candidate
+        if {$candidate <= $drive || [capacitance_limit $cell] eq ""} continue
+        if {$cell in $::env(DONT_USE_CELLS)} continue
+        return $cell
+    }
+    return ""
+}
+
+# Other pins are judged at 85% of the kit's slew limit, and SRAM inputs at
+# the 75% of the strengthening above.
+regexp {default_max_transition : ([0-9.]+)} $::liberty_text -> default_slew
+set_max_transition [expr {$cap_share * $default_slew}] [current_design]
+
+# A buffer between a driver pin and its net, beside the pin
+proc buffer_after {iterm name} {
+    set block [ord::get_db_block]
+    set net   [$iterm getNet]
+    set inst  [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+    lassign [$iterm getAvgXY] found x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set input [odb::dbNet_create $block ${name}_net]
+    $iterm disconnect
+    $iterm connect $input
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $net
+    return $inst
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+    set routed_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
+    set routed_spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
+    write_db $routed_db
+    exec env ECO_ROUTED_DB=$routed_db ECO_ROUTED_SPEF=$routed_spef \
+        openroad -no_init -exit -threads $::env(NUM_CORES) $extract_script \
+        > $::env(LOG_DIR)/5_4_eco_extract_$round.log 2>@1
+    read_spef -corner slow [scaled_spef $routed_spef slow 1.12]
+    read_spef -corner fast [scaled_spef $routed_spef fast 0.88]
+
+    # Driver pins over 85% of a limit, by net, with the reason
+    set drivers {}
+    foreach sta_net [get_nets *] {
+        set net [sta::sta_to_db_net $sta_net]
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]} continue
+        set limit [capacitance_limit [[[$driver getInst] getMaster] getName]]
+        if {$limit eq ""} continue
+        set load [expr {1e12 * [$sta_net capacitance $slow_scene max]}]
+        if {$load > $cap_share * $limit} {
+            dict set drivers [$net getName] [list $driver [format "%.1f fF of %.0f fF" \
+                [expr {1000 * $load}] [expr {1000 * $limit}]]]
+        }
+    }
+    set slew_pins [violations slew]
+    foreach inst [$block getInsts] {
+        if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+        foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+            if {[get_property $pin direction] ne "input"} continue
+            if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $sram_slew} {
+                lappend slew_pins [get_full_name $pin]
+            }
+        }
+    }
+    foreach pin_name $slew_pins {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} continue
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]} continue
+        dict set drivers [$net getName] [list $driver "slew at $pin_name"]
+    }
+    set hold_slack [sta::worst_slack_cmd min]
+    puts [format "eco: routed round %d, %d drivers over a limit, worst hold slack %.3f ns" \
+        $round [dict size $drivers] $hold_slack]
+    if {![dict size $drivers] && $hold_slack >= 0} {
+        break
+    }
+
+    as_cover global_route -start_incremental
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    }
+    set resized {}
+    set buffered 0
+    dict for {net_name entry} $drivers {
+        lassign $entry driver reason
+        set inst   [$driver getInst]
+        set master [$inst getMaster]
+        set label  "[$inst getName]/[[$driver getMTerm] getName] ([$master getName]), $reason"
+        if {[$master isBlock] || [$inst findITerm CLK] ne "NULL"} {
+            lappend resized [buffer_after $driver eco_buffer_${round}_$buffered]
+            incr buffered
+            puts "eco: $label, buffered"
+            continue
+        }
+        if {$inst in $resized} continue
+        set sram 0
+        foreach load [[$driver getNet] getITerms] {
+            if {[string match RM_IHPSG13_* [[[$load getInst] getMaster] getName]]} {
+                set sram 1
+            }
+        }
+        set cell [stronger_cell [$master getName] $sram]
+        puts "eco: $label[expr {$cell ne "" ? ", made $cell" : ", not sized"}]"
+        if {$cell ne ""} {
+            replace_cell [get_cells [$inst getName]] $cell
+            lappend resized $inst
+        }
+    }
+    if {$hold_slack < 0} {
+        repair_timing -hold -hold_margin 0.03
+    }
+
+    # Only the new and resized cells move in legalization.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $resized &&
+            [dict exists $before [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            dict set changed [$net getName] $net
+        }
+    }
+    puts "eco: routed round $round, [llength $resized] cells resized or added, [dict size $changed] nets routed again"
+    dict for {name net} $changed {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    as_cover global_route -end_incremental
+    detailed_route {*}$route_arguments
+    set rounds 0
+    while {[check_antennas] && $rounds < 3} {
+        repair_antennas
+        detailed_route {*}$route_arguments
+        incr rounds
+    }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# place.tcl   Scan chains and SRAM tie cells after global placement
+# place.tcl   Scan chains, SRAM ties and spares after global placement
 # ============================================================================
 
 source $::project_root/flow/lib/top_stitch.tcl
@@ -40,3 +40,13 @@ foreach inst [$block getInsts] {
     }
 }
 puts "place: $moved tie cells of the SRAMs moved out from their pins"
+
+# Spare clusters on a grid of the free rows, and closer together beside the
+# register block, the sequencer, the feeders and the collector. The register
+# block's spare flops take reg_clk, all others clk.
+insert_spares 8 4 60 clk {
+    {u_regs.*}            2  reg_clk
+    {u_sequencer.*}       2  clk
+    {g_lane*.u_feeder.*}  2  clk
+    {u_collector.*}       2  clk
+}

@@ -4,6 +4,6 @@
 
 set ::project_root [file normalize [file join [file dirname [info script]] .. ..]]
 
-foreach library {scan pins} {
+foreach library {scan pins spares} {
     source $::project_root/flow/lib/$library.tcl
 }
