@@ -2,33 +2,64 @@
 # checks.mk   Scan shift, four-state, table port and tag checks
 # ============================================================================
 
-.PHONY: scan-shift-bf_tile scan-shift-bf_top scan-shift-bad four-state four-state-bad
+.PHONY: scan-shift-bf_tile scan-shift-bf_top scan-shift-bad scan-shift-cut-bad scan-shift-list-bad
+.PHONY: four-state four-state-bad
 
-SCAN_CUT_CHAIN ?= 2
+SCAN_CUT_CHAIN   ?= 2
+SCAN_SHORT_CHAIN ?= 1
 
-# The top's chains run through the tile's, so the tile is traced first.
-scan-shift-bf_tile: place-bf_tile
-scan-shift-bf_top: place-bf_top scan-shift-bf_tile
+# The shift reads the final databases and the chain lists of the hand-off
+# where they are, and fails when either is missing, so that it never
+# restarts the flow. The top's chains run through the tile's, so the tile's
+# netlist is written first.
+scan-shift-bf_top: scan-shift-bf_tile
 
 scan-shift-bf_tile scan-shift-bf_top: scan-shift-%:
-	@bash scripts/scan_shift.sh $*
+	@BUILD=$(BUILD) bash $(ROOT)/scripts/scan_shift.sh $*
+
+scan-shift-bad: scan-shift-cut-bad scan-shift-list-bad
 
 # One scan input of the chain is tied high in a copy of the netlist. The
 # target passes only when the simulation fails and names that chain.
-scan-shift-bad: place-bf_tile
-	@log=build/scan/bf_tile_bad.log
-	mkdir -p build/scan
-	if bash scripts/scan_shift.sh bf_tile $(SCAN_CUT_CHAIN) > $$log 2>&1; then
+scan-shift-cut-bad:
+	@log=$(BUILD)/scan/bf_tile_cut_bad.log
+	mkdir -p $(BUILD)/scan
+	if BUILD=$(BUILD) bash $(ROOT)/scripts/scan_shift.sh bf_tile cut $(SCAN_CUT_CHAIN) > $$log 2>&1; then
 	    cat $$log
-	    echo "scan-shift-bad: the shift passed with chain $(SCAN_CUT_CHAIN) cut"
+	    echo "scan-shift-cut-bad: the shift passed with chain $(SCAN_CUT_CHAIN) cut"
 	    exit 1
 	fi
 	grep -E '^FAIL chain $(SCAN_CUT_CHAIN):' $$log
 	if grep -E '^FAIL chain ' $$log | grep -vq '^FAIL chain $(SCAN_CUT_CHAIN):'; then
-	    echo "scan-shift-bad: a chain other than $(SCAN_CUT_CHAIN) failed"
+	    echo "scan-shift-cut-bad: a chain other than $(SCAN_CUT_CHAIN) failed"
 	    exit 1
 	fi
-	echo "scan-shift-bad: the cut of chain $(SCAN_CUT_CHAIN) was reported"
+	echo "scan-shift-cut-bad: the cut of chain $(SCAN_CUT_CHAIN) was reported"
+
+# One flop of the chain is left out of a copy of the tile's list. The
+# target passes only when the simulation shifts that chain one cycle longer
+# than the list and no other chain fails.
+scan-shift-list-bad:
+	@log=$(BUILD)/scan/bf_tile_list_bad.log
+	mkdir -p $(BUILD)/scan
+	if BUILD=$(BUILD) bash $(ROOT)/scripts/scan_shift.sh bf_tile short $(SCAN_SHORT_CHAIN) > $$log 2>&1; then
+	    cat $$log
+	    echo "scan-shift-list-bad: the shift passed a list without one flop of chain $(SCAN_SHORT_CHAIN)"
+	    exit 1
+	fi
+	line=$$(grep -E '^FAIL chain $(SCAN_SHORT_CHAIN): shifted in [0-9]+ cycles' $$log) || { cat $$log; exit 1; }
+	echo "$$line"
+	shifted=$$(echo "$$line" | sed -E 's/.*shifted in ([0-9]+) cycles.*/\1/')
+	listed=$$(echo "$$line" | sed -E 's/.*the list gives ([0-9]+) flops.*/\1/')
+	if [ "$$shifted" -ne $$((listed + 1)) ]; then
+	    echo "scan-shift-list-bad: chain $(SCAN_SHORT_CHAIN) shifted in $$shifted cycles against $$listed listed"
+	    exit 1
+	fi
+	if grep -E '^FAIL chain ' $$log | grep -vq '^FAIL chain $(SCAN_SHORT_CHAIN):'; then
+	    echo "scan-shift-list-bad: a chain other than $(SCAN_SHORT_CHAIN) failed"
+	    exit 1
+	fi
+	echo "scan-shift-list-bad: the flop missing from chain $(SCAN_SHORT_CHAIN) was reported"
 
 four-state:
 	@bash scripts/four_state.sh

@@ -192,17 +192,74 @@ layers and the power grid.
      - The tile's abstract leaves its east margin of 4.80 um open, where the top routes north to south, while the specification said the abstract closes the whole tile.
      - minor
      - The specification now states the open margin, which holds no shapes of the tile.
-     - Top DRC and LVS with the tile's GDS merged.
+     - Top DRC and LVS on the merged GDS. The DRC deck sees the tile as a black box (C5), and the open margin holds no shapes of the tile.
      - passed in the first clean route's sign-off run
    * - C5
-     - Top Metal5 now runs between the tile's Metal5 straps, and the top's DRC treats the tile as a black box.
+     - Top Metal5 now runs between the tile's Metal5 straps, and the top's DRC treats the tile as a black box, of which its deck sees only the Metal5 straps and the Metal2 and Metal3 at the pins.
      - minor
      - None in the flow. The abstract's strap rectangles equal the 25 Metal5 polygons of the tile's GDS, so the router keeps its spacing to the real straps.
-     - Router check against the abstract. No flattened DRC of the tile outlines has been run.
+     - Router check against the abstract, and the top's sign-off DRC of the release run at 5ae38c3, which checked the top's shapes against the 25 straps of each tile and passed. The tile's other metal, vias, wells and devices were not in the checked layout, density was not checked, and no flattened DRC of the tile outlines has been run.
      - open
    * - C6
      - Figures in comments and text were off: the wire length at which the ratio of 200 is reached, and the rows that the table ties reach.
      - minor
      - Text corrected.
+     - none
+     - done
+
+The spare cells and the hand-off changes of release 1.1 were read against
+the specification and the integration notes by a reviewer who had no part
+in them, before the first full run of that release. The findings are given
+in the following table. The reviewer found no fault in the spare and chain
+counts of the floorplan check, the tie nets through the repair steps, the
+ECO's capacitance rule, the copy of sign-off's parasitics, the scan port
+buffers and the order of the chains through the tiles, and matched the
+reference pins of the tile's hand-off SDCs against sign-off's at both
+corners.
+
+.. list-table:: Review of release 1.1
+   :header-rows: 1
+   :widths: 6 30 8 28 28 8
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - S1
+     - The spare rules passed almost any content: a tile with one cluster, or one spare flop with its clock on a tie, gave PASS in the floorplan check and a list in the hand-off.
+     - serious
+     - The floorplan check now holds each level to 20 clusters, each with the mix of specification 10.8, every spare input on a tie of its own cluster, the right ``dont_touch`` and every spare flop clocked from ``clk`` or ``reg_clk``. The spare list fails on a spare flop without a clock port.
+     - ``make check-floorplan``, ``make check-floorplan-top``, ``make check-floorplan-spares-bad``, ``make spare-list-bad``
+     - open until the release run
+   * - S2
+     - Four new checks had no bad input of their own: the pin-limit rules of the top's model, the chain list's rule on scan flops outside every chain, and the hand-off SDC's lookup of its reference pins.
+     - minor
+     - The pin-limit and chain-list rules were each run once on a bad input by hand, and the run record gives the messages. The reference-pin lookup is an internal assertion and has none.
+     - Run record of release 1.1.
+     - open until the release run
+   * - S3
+     - The typical-corner SDCs were handed off but never timed back.
+     - minor
+     - The hand-off timing step also times the typical corner in both modes.
+     - ``make handoff``
+     - open until the release run
+   * - S4
+     - The top's grid pitch was stated as 311.3 x 310.6 um, from the configured core. The rows end at 1,243.62 um, which gives 310.0 um.
+     - minor
+     - Specification 10.8 and integration 7.2 corrected.
+     - none
+     - done
+   * - S5
+     - The further clusters follow every cell of the named group, not only its registers, and one of the feeders' clusters lands 14 um from a grid cluster, where it adds no density.
+     - minor
+     - None in the flow, which was already running. Specification 10.8 states both.
+     - none
+     - done
+   * - S6
+     - Not every spare flop gets the tree's arrival: some hang on inner buffers of the tile's tree and arrive early at the slow corner.
+     - minor
+     - Specification 10.8 gives the spread (5 of 20 arrive 0.17 to 0.19 ns before the register mean). The tree builder does not balance sinks that no path times.
      - none
      - done

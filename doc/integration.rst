@@ -192,8 +192,9 @@ the registers, so the tester must drive them as data.
 Scan is full scan with mux-D flip-flops. ``test_mode`` = 1 bypasses the reset
 synchronizers and opens every clock gate, and ``scan_en`` = 1 selects shift.
 In functional operation the chip holds both at 0. Shift runs at 25 MHz on
-both clock pins. Every chain stays within one clock domain and none is
-inverted. The chains are given in the following table.
+both clock pins, and every flip-flop shifts on the rising edge of its pin.
+Every chain stays within one clock domain and none is inverted. The chains
+of the release 1.0 final databases are given in the following table.
 
 =====================  ===========  ===============  =====================================
 ``scan_in[n]``,        Clock        Flip-flops       Path
@@ -204,13 +205,36 @@ n = 16 to 20           ``clk``      330 or 331       top registers by location
 n = 21                 ``reg_clk``  260              register bus
 =====================  ===========  ===============  =====================================
 
-The longest chain loads in 475 cycles, 19.0 us at 25 MHz. The chain lengths
-come from the scan shift simulation (``make scan-shift-bf_top``), which
-shifted a pattern through all 22 chains of the placed top and passed in the
-release run (Release run at 5ae38c3, 2026-12-24).
-It was not run on the routed netlist. The shift constraints leave a quarter
-of the 40 ns period to the tester on every pin, and the functional
-constraints leave half a ``clk`` period on the test pins.
+The longest chain loads in 475 cycles, 19.0 us at 25 MHz. The shift
+constraints leave a quarter of the 40 ns period to the tester on every pin,
+and the functional constraints leave half a ``clk`` period on the test pins.
+The spare flip-flops (section 7.2) are in no chain.
+
+The order of every chain is in the hand-off as ``LEVEL_scan_chains.txt``
+(section 8), traced from the final database through buffers, delay cells
+and inverters. Its header lines state the format. Each chain opens with a
+line that gives its ports, length, inversion, clock pin and edge, and is
+followed by one line per flip-flop in shift order, position 1 nearest
+``scan_in[n]``. A bit applied at ``scan_in[n]`` appears at ``scan_out[n]``
+after as many shift cycles as the chain has flip-flops. In the top's list
+each of chains 0 to 15 is one segment, the tile's chain as listed in full
+in ``bf_tile_scan_chains.txt``. Each flip-flop's clock pin is traced back
+through the clock tree and the clock gates. The header counts the scan
+flip-flops outside every chain, and the list is not written when any of
+them is not a spare with both scan inputs tied low.
+
+The scan shift check (``make scan-shift-bf_tile``, ``make
+scan-shift-bf_top``) simulates each level's final netlist with the shift
+clock on both clock pins and every functional input unknown. It shifts a
+pseudo-random pattern through all chains at once, measures each chain's
+length and inversion from the returned stream, and fails unless both equal
+the list. Buffers, hold buffers and delay cells on the scan paths are
+modelled without delay, and fill cells, decoupling cells and antenna diodes
+as empty cells. The lists and the check were run on the final databases of
+release 1.0 (Release run at 5ae38c3, 2026-12-24) after the check moved from
+the placed to the final netlist, and all four chains of the tile and all 22
+of the top shifted at their listed lengths. Those databases hold no spare
+cells.
 
 6.2 SRAM pins
 -------------
@@ -237,8 +261,11 @@ The delay tables can be written and read over AXI4-Lite while acquisition
 is idle, which is the only test access to their contents. The sample
 buffers can be tested only through the datapath.
 
-7. Keep-outs
-============
+7. Keep-outs and spare cells
+============================
+
+7.1 Keep-outs
+-------------
 
 The abstract of ``bf_top`` closes every layer from Metal1 to TopMetal1 over
 the whole outline, so the chip routes over the block on TopMetal2 alone and
@@ -251,6 +278,35 @@ the pin shapes and the strap ends at the outline.
 The keep-outs inside the block (placement blockages in front of the SRAM
 pins, soft blockages in the tile channels and under the delay tables) are
 part of its layout and need nothing from the chip.
+
+7.2 Spare cells
+---------------
+
+Each level holds 20 clusters of spare cells for changes in the metal
+layers alone, 280 cells per level. A cluster contains two NAND2, two NOR2,
+two inverters, a buffer, a 2:1 multiplexer, an AOI21, an OAI21, an XOR2 and
+a scan flip-flop with reset (``sg13g2_sdfrbpq_1``), with one tie cell of
+each polarity holding every input. Outputs are open. The clusters lie on a
+grid over the standard-cell area and closer together at the likely places
+of a late change, as given in the following table (specification, section
+10.8).
+
+=======  ==============================================  ===============================================
+Level    Grid                                            Further clusters
+=======  ==============================================  ===============================================
+Tile     3 x 4, pitch 189.9 x 159.7 um, 12 clusters      4 at the rounding and saturation, 4 at the
+                                                         subarray accumulator
+Top      8 x 4, pitch 311.3 x 310.0 um, 12 clusters in   2 each at the register block, the sequencer,
+         the south and north bands                       the feeders and the collector
+=======  ==============================================  ===============================================
+
+A spare flip-flop is clocked (the tile's ungated ``clk``, at the top the
+nearest tap of ``clk``, or of ``reg_clk`` beside the register block), has
+RESET_B tied high and D, SCD and SCE tied low, and is in no scan chain. The
+combinational spares and the ties are ``dont_touch`` in the databases. A
+change that uses a spare gate breaks its input from the tie and joins its
+output in metal. Every level's list of spares (instance, cell, location,
+tied inputs) is in the hand-off as ``LEVEL_spares.txt`` (section 8.1).
 
 8. Hand-off views
 =================
@@ -276,24 +332,175 @@ LEVEL_typ.lib,                 1.32 V -40 C, each corner written in a session of
 LEVEL_fast.lib
 LEVEL.v                        netlist without physical-only cells
 LEVEL_pg.v                     netlist with supply pins and every cell
-LEVEL_rcx_nom.spef             parasitics with the kit's default extraction rules,
-                               the ones that the flow and sign-off use
-LEVEL_magic_min.spef,          parasitics with the kit's three rule sets made with open
-LEVEL_magic_nom.spef,          tools
-LEVEL_magic_max.spef
-LEVEL_func.sdc,                constraints of the functional and the scan shift mode
-LEVEL_shift.sdc
+LEVEL_slow.spef,               parasitics that sign-off timed at the slow, typical and
+LEVEL_typ.spef,                fast corner, copied from the sign-off run of the final
+LEVEL_fast.spef                database
+LEVEL_func_CORNER.sdc,         constraints of the functional and the scan shift mode at
+LEVEL_shift_CORNER.sdc         CORNER (``slow``, ``typ`` or ``fast``), with the reference
+                               pins of that corner
+LEVEL_timing_check.txt         worst slack from the hand-off files with the project's and
+                               the hand-off constraints, beside sign-off's figures
+LEVEL_scan_chains.txt          every scan chain in shift order with its ports, clock and
+                               edge (section 6.1)
+LEVEL_spares.txt               every spare cell with its location, tied inputs and clock
+                               (section 7.2)
 manifest.txt                   commit, size and sha256 of every file, and the views
                                that rest on an estimate
 =============================  ==========================================================
 
-Sign-off timed the slow and fast corners with the default extraction, its
-capacitance scaled by 1.12 and 0.88 through the SPEF's ``*C_UNIT`` line. Its
-files are not copied, because they are not corners of the kit. The three
-open-tool rule sets gave 2.4 to 3.0 times the wire capacitance of the
-default set on the tile and were used by no timing figure of this project.
+Sign-off extracts each level with the kit's default rules and times the
+slow and fast corners with the capacitance scaled by 1.12 and 0.88 through
+the SPEF's ``*C_UNIT`` line, and the typical corner unscaled. The hand-off
+SPEFs are these files of that run. They are copied only when sign-off's
+report names the sha256 of the final database that the other views come
+from, and when no copied SPEF is newer than the report.
 
-8.2 What the views leave out
+Every port budget counts from the clock pin of the register nearest the
+mean clock arrival of its clock. The project's constraints find that pin
+with a procedure of the sign-off tool, in a session of one corner with
+that corner's parasitics, and the register differs between corners. The
+hand-off step resolves the pins in the same way, in one OpenROAD session
+for each level, mode and corner, on the final database with that corner's
+cell, SRAM and (for the top) tile models and sign-off's SPEF of the corner.
+It then writes the project's SDC with each budget's reference as a fixed
+pin (``-reference_pin``). The header of each SDC names the commit, the
+database, the corner and the pin of each clock. The SDCs read with the
+hand-off files and the kit's libraries alone. The tile's SDCs do not set
+propagated clocks, and the top's set them only where ``clock_tree_built``
+is set, so a session that times the routed block must propagate every
+clock itself.
+
+``make handoff`` then times each level in both modes at the slow, typical
+and fast corners, in a plain OpenROAD session that reads ``LEVEL_pg.v``, the
+level's SPEF of the corner and the kit's LEF and Liberty, and for the top
+also the tile's LEF and timing model from ``build/handoff/bf_tile``. Each
+mode and corner is timed twice, once with the project's SDC and once with
+the hand-off SDC. The session is set up as sign-off's is, with the
+libraries given in the following table. In both the SPEF is read before
+and after the SDC, every clock is propagated, timing is on-chip variation
+with the SDC's 5% derates, and recovery, removal and clock gating checks
+are on.
+
+======  ====================================  ========================  =================  =================
+Corner  Cells                                 SRAMs                     Tile (top only)    Parasitics
+======  ====================================  ========================  =================  =================
+slow    ``sg13g2_stdcell_slow_1p08V_125C``    ``slow_1p08V_125C``       ``bf_tile_slow``   ``LEVEL_slow``
+typ     ``sg13g2_stdcell_typ_1p20V_25C``      ``typ_1p20V_25C``         ``bf_tile_typ``    ``LEVEL_typ``
+fast    ``sg13g2_stdcell_fast_1p32V_m40C``    ``fast_1p32V_m55C``       ``bf_tile_fast``   ``LEVEL_fast``
+======  ====================================  ========================  =================  =================
+
+The netlist with every cell is read because the SPEF also loads the
+antenna diodes, which ``LEVEL.v`` leaves out. The worst setup and hold
+slack of the two SDCs must agree within 0.000001 ns, and the constraints
+as the timer holds them (``write_sdc``) must be equal line for line, or
+the step fails. Both sessions read the same files with the same reference
+pins, so the timer computes the same numbers, and the tolerance covers
+only the last printed digit. The comparison of the constraints also
+catches a budget that is not on the worst path, which moves no worst
+slack. ``LEVEL_timing_check.txt`` gives both slacks beside sign-off's
+figure of the same mode and corner from its report, and their difference.
+The tile is timed alone with its own SDC, as sign-off times it, and the
+top sees the tiles through their timing models, as sign-off at the top
+does. ``make handoff-timing-bad`` removes the hold budget of the tile's
+feed inputs from a copy of ``bf_tile_func_slow.sdc`` and passes only when
+the check fails on it.
+
+8.2 Pin limits and leakage of the top's model
+---------------------------------------------
+
+Each corner's model of ``bf_top`` gives every signal input a
+``max_transition`` and every output a ``max_capacitance``, so that the chip
+holds its drivers and loads to what the block's sign-off assumed. The
+figures are taken in the liberty session of that corner
+(``scripts/liberty_limits.tcl``), after the model is written, with the
+corner's cell, SRAM and tile Liberty and the block extracted as sign-off
+extracts it. The drivers and loads of the functional constraints are
+applied there (``sg13g2_buf_2`` on every input, 20 fF on every output), and
+case analysis is taken off the test inputs, because the limits are
+electrical and hold in both modes. The rule for each kind of pin is given
+in the following table.
+
+=========================  ===========================  =================================================
+Pins                       Attribute                    Figure
+=========================  ===========================  =================================================
+``clk``, ``reg_clk``       ``max_transition``           the lesser of the limit at the root buffer's
+                                                        input and 0.150 ns, sign-off's limit on register
+                                                        clock pins, because the model's insertion delay
+                                                        holds only for a sharp edge at the root
+Data, reset and test       ``max_transition``           the least limit that the timer applies at the
+inputs, ``scan_in``                                     cells on the port's net (first cell and antenna
+                                                        diode), and any ``set_max_transition`` of the SDC
+Inputs without a load      ``max_transition``           ``default_max_transition`` of the corner's cell
+                                                        library (``s_axi_araddr[1:0]``,
+                                                        ``s_axi_awaddr[1:0]``)
+Outputs, ``scan_out``      ``max_capacitance``          ``max_capacitance`` of the driving cell at the
+                                                        corner, less the block's own load on the net
+                                                        (pin and extracted wire capacitance), rounded
+                                                        down to 0.1 fF, and any ``set_max_capacitance``
+                                                        of the SDC
+Outputs driven by a tie    ``max_capacitance``          ``default_max_capacitance`` of the corner's cell
+cell                                                    library, less the own load as above
+                                                        (``s_axi_bresp[0]``, ``s_axi_rresp[0]``)
+``VDD``, ``VSS``           none                         supply pins
+=========================  ===========================  =================================================
+
+Every input cell of the kit carries 2.5074 ns, so every input other than
+the clocks has that limit at all three corners. The driving cells of the
+kit have the same capacitance limits at every corner, and the output
+figures differ between corners only through the extracted wire, which is
+scaled by 1.12 at slow and 0.88 at fast. The scan pins follow the rule of
+their direction, since the functional and the shift constraints set the
+same drivers and loads. The step fails when the two differ, when an
+input's figure is below the transition that the constraints' driver gives
+at that pin, or when an output's figure is below its ``set_load``, because
+the block's own sign-off would then not hold. Representative figures are
+given in the following table.
+
+====================  =================  ===========  ===========  ===========
+Pin                   Rule               Slow         Typical      Fast
+====================  =================  ===========  ===========  ===========
+``clk``               clock              0.1500 ns    0.1500 ns    0.1500 ns
+``adc_valid``         input              2.5074 ns    2.5074 ns    2.5074 ns
+``rst_n``             input              2.5074 ns    2.5074 ns    2.5074 ns
+``scan_en``           input              2.5074 ns    2.5074 ns    2.5074 ns
+``out_valid``         output             0.2906 pF    0.2916 pF    0.2926 pF
+``out_iq[0]``         output             0.2901 pF    0.2912 pF    0.2922 pF
+``s_axi_rdata[7]``    output             0.1348 pF    0.1525 pF    0.1702 pF
+``scan_out[3]``       output             0.2618 pF    0.2659 pF    0.2700 pF
+``s_axi_bresp[0]``    tie cell           0.2982 pF    0.2984 pF    0.2986 pF
+====================  =================  ===========  ===========  ===========
+
+``s_axi_rdata[7]`` has the least capacitance left of all outputs, because
+its output buffer already drives 165 fF of wire at slow. The largest
+transition that the constraints' driver gives at an input is 0.172 ns
+(``adc_valid``, slow).
+
+The model's ``cell_leakage_power`` is the sum of three parts at the model's
+corner. The top's own cells (spare, fill, decoupling and antenna cells
+included) and the ten SRAMs are summed in the liberty session from the
+kit's Liberty of the corner. The tile's model carries no leakage, so each
+tile's figure is summed from the tile's final database with the kit's cell
+Liberty of the same corner, in a session of its own ahead of the top's,
+and counted once for each of the four tiles. The leakage is given in the
+following table in uW (the model gives pW).
+
+=============  ===========  ===========  ===========
+Part           Slow         Typical      Fast
+=============  ===========  ===========  ===========
+Top cells      24.03        39.17        140.2
+SRAMs          6.43         1.03         2.75
+Tiles (4)      59.79        40.10        131.1
+Total          90.25        80.31        274.0
+=============  ===========  ===========  ===========
+
+The fast figures exceed the slow ones because the kit's fast cell library
+gives several times the leakage of its slow one, although it is
+characterized at -40 C. The figures come from ``make handoff`` on the
+final databases of release 1.0 (Release run at 5ae38c3, 2026-12-24), which
+hold no spare cells. The models read without warnings in OpenSTA
+(``read_liberty``) and in Yosys (``read_liberty -lib``).
+
+8.3 What the views leave out
 ----------------------------
 
 The views leave out the following, which the chip must allow for.
@@ -302,17 +509,27 @@ The views leave out the following, which the chip must allow for.
   block pin is checked for antennas only on the merged layout.
 * The timing models hold interface arcs only. The top's model is written
   around the tile's model and the kit's SRAM models, so no path inside a
-  tile is in it, and it carries no power data and no slew or capacitance
-  limits.
+  tile is in it. Its pin limits and leakage are given in section 8.2, and
+  it carries no internal or switching power.
 * The fast SRAM models are characterized at -55 C and the fast cells at
   -40 C.
 * The GDS holds no metal fill, which is left to the chip's fill step.
+* Each level's DRC checked that level alone and passed with the kit's main
+  and extra rules (Release run at 5ae38c3, 2026-12-24). The tile's run
+  covered its whole layout. The top's run treated the tiles and the SRAMs as
+  black boxes and kept, inside each tile outline, only the tile's Metal5
+  straps and the Metal2 and Metal3 at its pins, so the spacing of the top's
+  wires to the rest of the tile's layout near its outline was not checked.
+  No DRC of the flattened layout has been run, and density was checked at
+  neither level.
 * Each level's SPEF covers its own nets. The tiles' parasitics are in the
   tile's SPEF, to be read once for each of ``u_tile0`` to ``u_tile3``.
-* The SDCs source ``sdc.tcl`` of the sign-off tool for ``at_mean_arrival``,
-  which gives each budget the clock pin of the register nearest the mean
-  clock arrival as its reference. Without that tool the reference must be
-  set by hand (section 4).
+  The slow and fast SPEFs hold the scaled capacitance only in their
+  ``*C_UNIT`` line, so a reader that ignores that line times them as
+  typical.
+* Each SDC holds for its own corner only. A corner that is not handed off,
+  or a change to the block's clock tree, needs the reference pins resolved
+  again from the new database (``make handoff``).
 
 9. Open misses
 ==============

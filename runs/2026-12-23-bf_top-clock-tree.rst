@@ -59,13 +59,13 @@ corridor under the tables and the measured pad delay, one round converged::
    clock_tree: round 0, target 4.021 ns, 605 pad buffers, groups 4.001 to 4.373 ns
    clock_tree: groups from 4.001 to 4.373 ns; means clk 4.097 ns, reg_clk 4.125 ns
 
-======================  =====================  ====================
-Figure                  Stock tree             Taps
-======================  =====================  ====================
-clk flops, spread       2.50 to 3.96 ns        group means 4.00 to 4.37 ns
-reg_clk mean - clk mean -0.40 ns               +0.03 ns
-Hold buffers at repair  816                    677
-======================  =====================  ====================
+=======================  =====================  ===========================
+Figure                   Stock tree             Taps
+=======================  =====================  ===========================
+clk flops, spread        2.50 to 3.96 ns        group means 4.00 to 4.37 ns
+reg_clk mean - clk mean  -0.40 ns               +0.03 ns
+Hold buffers at repair   816                    677
+=======================  =====================  ===========================
 
 The target of this trial was set by the tile taps, whose pin load in the
 placed tile's view is the whole ideal clock net (the tap buffer took 1.2 ns

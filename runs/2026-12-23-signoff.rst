@@ -178,18 +178,18 @@ Flat timing
 each mode and corner on both levels' final netlists and sign-off
 parasitics, 55 seconds) gave:
 
-============================  ===========  ===========  ==========
-Figure                        Slow         Fast         Bound
-============================  ===========  ===========  ==========
-Setup WNS, func               -3.631 ns    +2.003 ns    0
-Hold WNS, func                +0.109 ns    -0.008 ns    0
-Insertion delay, latest       4.016 ns     1.638 ns     5.1 ns
-Skew, all registers           0.604 ns     0.230 ns     0.6 ns
-Mean, top / tiles 0 to 3      3.36 / 3.67, 3.63, 3.74, 3.69 ns     -
-reg_clk mean - clk mean       -0.252 ns    -0.091 ns    0.3 ns
-Port registers - clk mean     -0.404 to -0.146 ns  -0.155 to -0.044 ns  0.15 ns
-SRAM clock pins - flop mean   -0.519 to -0.390 ns  -0.220 to -0.160 ns  early
-============================  ===========  ===========  ==========
+============================  ================================  ===================  ==========
+Figure                        Slow                              Fast                 Bound
+============================  ================================  ===================  ==========
+Setup WNS, func               -3.631 ns                         +2.003 ns            0
+Hold WNS, func                +0.109 ns                         -0.008 ns            0
+Insertion delay, latest       4.016 ns                          1.638 ns             5.1 ns
+Skew, all registers           0.604 ns                          0.230 ns             0.6 ns
+Mean, top / tiles 0 to 3      3.36 / 3.67, 3.63, 3.74, 3.69 ns                       -
+reg_clk mean - clk mean       -0.252 ns                         -0.091 ns            0.3 ns
+Port registers - clk mean     -0.404 to -0.146 ns               -0.155 to -0.044 ns  0.15 ns
+SRAM clock pins - flop mean   -0.519 to -0.390 ns               -0.220 to -0.160 ns  early
+============================  ================================  ===================  ==========
 
 The worst paths across the tile boundary are setup -1.00 ns from
 ``g_table[1].u_feed.far_slot[1]`` into ``u_tile3/in_select[*]`` (the same

@@ -36,7 +36,7 @@ Attempt     Commit    ECO stage                                       Top sign-o
                       for its log                                     Metal3 minimum-area errors
 2           20a951a   no extraction after routing, scan input         electrical: 2 SRAM inputs over
                       ports buffered, SRAM drivers above 80%          0.5952 ns (0.614 and 0.604 ns)
-3           a19e14c   as 2, SRAM drivers above 75% (17 drivers)      electrical: one register-bus pin
+3           a19e14c   as 2, SRAM drivers above 75% (17 drivers)       electrical: one register-bus pin
                                                                       at 335.2 fF (limit 300)
 ==========  ========  ==============================================  ==================================
 

@@ -40,7 +40,7 @@ Date        Run                              Stage       WNS (ns)  TNS (ns)  Hol
 2026-12-23  bf_top, taps and keep-outs       final       -3.631    -178.8    -0.008    649       114    217,485
 2026-12-23  bf_top, zone compare registered  placement   -1.50     -12.33    n/a       not run   none   not recorded
 2026-12-23  bf_top, table answer registered  placement   +0.60     0.00      n/a       not run   none   not recorded
-2026-12-24  bf_top, abstract open on Metal5   global      not run   not run   not run   1,115     none   not recorded
+2026-12-24  bf_top, abstract open on Metal5  global      not run   not run   not run   1,115     none   not recorded
                                              route
 2026-12-24  bf_top, tiles as covers          global      not run   not run   not run   135       none   not recorded
                                              route

@@ -39,7 +39,6 @@ done
 
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 sram_dir=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram
-rcx_dir=$PDK_ROOT/ihp-sg13g2/libs.tech/librelane/openrcx
 tile_views=$build/flow/bf_tile/views
 buffer=RM_IHPSG13_2P_256x16_c2_bm_bist
 table=RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -51,15 +50,7 @@ declare -A cell_lib=(
     [fast]=sg13g2_stdcell_fast_1p32V_m40C.lib
 )
 declare -A sram_corner=([slow]=slow_1p08V_125C [typ]=typ_1p20V_25C [fast]=fast_1p32V_m55C)
-
-# The kit's default rules, and its three sets made with open tools
-extractions="rcx_nom magic_min magic_nom magic_max"
-declare -A rules=(
-    [rcx_nom]=$rcx_dir/IHP_rcx_patterns.rules
-    [magic_min]=$rcx_dir/ihp-sg13g2.min.magic.rules
-    [magic_nom]=$rcx_dir/ihp-sg13g2.nom.magic.rules
-    [magic_max]=$rcx_dir/ihp-sg13g2.max.magic.rules
-)
+declare -A signoff_corner=([slow]=slow_1p08V_125C [typ]=typ_1p20V_25C [fast]=fast_1p32V_m40C)
 
 for level in bf_tile bf_top; do
     work=$build/flow/$level
@@ -83,10 +74,11 @@ for corner in $corners; do
          "$tile_views/bf_tile_${corner}_clock.txt" \
          "$sram_dir/lib/${buffer}_${sram_corner[$corner]}.lib" \
          "$sram_dir/lib/${table}_${sram_corner[$corner]}.lib"
+    for level in bf_tile bf_top; do
+        need "$build/signoff/$level/parasitics/${signoff_corner[$corner]}.spef"
+    done
 done
-for extraction in $extractions; do
-    need "${rules[$extraction]}"
-done
+need scripts/handoff_sdc.tcl scripts/handoff_timing.sh scripts/handoff_timing.tcl
 
 # The top is built around the tile's views, so a set written after the
 # top's database is not the one the top was built with.
@@ -118,11 +110,13 @@ session() {
     local log=$logs/$1.$3
     shift 3
     local begin=$SECONDS
+    local script=$root/scripts/handoff.tcl
+    [ "$step" != sdc ] || script=$root/scripts/handoff_sdc.tcl
     mkdir -p "$handoff/work/$level"
     if ! env -C "$handoff/work/$level" "$@" HANDOFF_STEP=$step HANDOFF_BLOCK=$level \
         HANDOFF_DB="$build/flow/$level/final.odb" HANDOFF_OUT="$handoff/$level" \
         PROJECT_ROOT="$root" taskset -c "$cpus" \
-        openroad -no_init -exit -threads "$threads" "$root/scripts/handoff.tcl" > "$log.log" 2>&1; then
+        openroad -no_init -exit -threads "$threads" "$script" > "$log.log" 2>&1; then
         tail -5 "$log.log"
         fail "$step of $level stopped, see $log.log"
     fi
@@ -189,6 +183,32 @@ for other in reference:
 EOF
 }
 
+# Sign-off's parasitics of each corner, copied only where its report covers
+# this database. A file newer than the report belongs to a later run that
+# did not finish.
+signed_off_parasitics() {
+    local level=$1 report=$build/signoff/$1/report.json
+    local database=$build/flow/$level/results/ihp-sg13g2/$level/base/6_final.odb
+    need "$report"
+    "$python" - "$report" "build/flow/$level/results/ihp-sg13g2/$level/base/6_final.odb" \
+        "$(sha256sum < "$database" | cut -d' ' -f1)" <<'EOF' || fail "parasitics of $level"
+import json
+import sys
+report = json.load(open(sys.argv[1]))
+signed = report.get("inputs", {}).get(sys.argv[2])
+if signed != sys.argv[3]:
+    print(f"HANDOFF FAIL: {sys.argv[1]} is not of this database ({sys.argv[2]} {signed}, now {sys.argv[3]})")
+    sys.exit(1)
+EOF
+    for corner in $corners; do
+        local spef=$build/signoff/$level/parasitics/${signoff_corner[$corner]}.spef
+        [ "$(stat -c %Y "$spef")" -le "$(stat -c %Y "$report")" ] \
+            || fail "$spef is newer than $report"
+        grep -m1 -q "^\*DESIGN \"$level\"" "$spef" || fail "$spef is not of $level"
+        cp "$spef" "$handoff/$level/${level}_$corner.spef"
+    done
+}
+
 # ============================================================================
 # bf_tile
 # ============================================================================
@@ -208,11 +228,7 @@ for corner in $corners; do
 done
 cp "$build/flow/bf_tile/final.v" "$tile/bf_tile.v"
 session bf_tile netlist netlist
-
-for extraction in $extractions; do
-    session bf_tile spef "spef_$extraction" HANDOFF_RULES="${rules[$extraction]}" \
-        HANDOFF_SPEF="bf_tile_$extraction.spef"
-done
+signed_off_parasitics bf_tile
 
 # ============================================================================
 # bf_top
@@ -230,6 +246,14 @@ printf '%-8s %-18s %4d s\n' bf_top "gds check" $((SECONDS - begin)) >> "$times"
 
 session bf_top lef lef
 
+# Leakage of one tile at each corner, from its final database, since the
+# tile's timing model carries none. The top's models add it for each tile.
+for corner in $corners; do
+    session bf_tile leakage "leakage_$corner" HANDOFF_CORNER=$corner \
+        HANDOFF_LIBS="$platform/lib/${cell_lib[$corner]}"
+done
+export HANDOFF_TILE_LEAKAGE=$handoff/work/bf_tile
+
 # One corner per session, since with several corners loaded every model
 # gets the slow clock-to-output.
 for corner in $corners; do
@@ -239,21 +263,60 @@ done
 
 cp "$build/flow/bf_top/final.v" "$top/bf_top.v"
 session bf_top netlist netlist
+signed_off_parasitics bf_top
 
-for extraction in $extractions; do
-    session bf_top spef "spef_$extraction" HANDOFF_RULES="${rules[$extraction]}" \
-        HANDOFF_SPEF="bf_top_$extraction.spef"
+# Scan chain lists, the tile's first, since the top's list refers to it
+for level in bf_tile bf_top; do
+    begin=$SECONDS
+    BUILD=$build CHAINS_CPUS=$cpus bash "$root/scripts/scan_chains.sh" $level "$handoff/$level" \
+        > "$logs/$level.scan_chains.log" 2>&1 \
+        || { tail -3 "$logs/$level.scan_chains.log"; fail "scan chains of $level, see $logs/$level.scan_chains.log"; }
+    printf '%-8s %-18s %4d s\n' $level "scan chains" $((SECONDS - begin)) >> "$times"
+done
+
+# Spare cells
+for level in bf_tile bf_top; do
+    begin=$SECONDS
+    if ! env -C "$handoff/work/$level" SPARE_DB="$build/flow/$level/final.odb" \
+        SPARE_OUT="$handoff/$level/${level}_spares.txt" SPARE_COMMIT="$commit" \
+        taskset -c "$cpus" openroad -no_init -exit "$root/scripts/spare_list.tcl" \
+        > "$logs/$level.spares.log" 2>&1 || grep -q '^HANDOFF FAIL' "$logs/$level.spares.log"; then
+        tail -3 "$logs/$level.spares.log"
+        fail "spare list of $level, see $logs/$level.spares.log"
+    fi
+    printf '%-8s %-18s %4d s\n' $level "spare list" $((SECONDS - begin)) >> "$times"
 done
 
 # ============================================================================
 # Constraints
 # ============================================================================
 
+# One SDC per mode and corner, each with the reference pins that sign-off's
+# session of that corner resolves from the final database
 for level in bf_tile bf_top; do
+    sha256=$(sha256sum < "$build/flow/$level/final.odb" | cut -d' ' -f1)
     for mode in func shift; do
-        cp "flow/$level/$mode.sdc" "$handoff/$level/${level}_$mode.sdc"
+        for corner in $corners; do
+            libs="$platform/lib/${cell_lib[$corner]} $sram_dir/lib/${buffer}_${sram_corner[$corner]}.lib $sram_dir/lib/${table}_${sram_corner[$corner]}.lib"
+            [ "$level" = bf_tile ] || libs="$libs $tile_views/bf_tile_$corner.lib"
+            session "$level" sdc "sdc_${mode}_$corner" HANDOFF_MODE=$mode HANDOFF_CORNER=$corner \
+                HANDOFF_LIBS="$libs" HANDOFF_SPEF="$handoff/$level/${level}_$corner.spef" \
+                HANDOFF_COMMIT=$commit HANDOFF_DB_SHA256=$sha256
+            grep '^reference ' "$logs/$level.sdc_${mode}_$corner.log" | sed "s/^/$level /" \
+                || fail "no reference pin in $logs/$level.sdc_${mode}_$corner.log"
+        done
     done
 done
+
+# ============================================================================
+# Timing from the hand-off files
+# ============================================================================
+
+begin=$SECONDS
+BUILD=$build HANDOFF_CPUS=$cpus HANDOFF_THREADS=$threads HANDOFF_TIMING_WORK=$logs/timing \
+    bash scripts/handoff_timing.sh "$handoff" "$build/signoff" | tee "$logs/timing.log" \
+    || fail "the hand-off SDCs do not time as the project's, see $logs/timing.log"
+printf '%-8s %-18s %4d s\n' both "timing check" $((SECONDS - begin)) >> "$times"
 
 # ============================================================================
 # Manifests
@@ -335,9 +398,21 @@ manifest() {
             printf '  %12d  %s  %s\n' "$(stat -c %s "$file")" "$(sha256sum < "$file" | cut -d' ' -f1)" "$file"
         done)
         echo
-        echo "Extraction"
-        echo "  *_rcx_nom.spef    kit's default rules (IHP_rcx_patterns.rules), as in the flow and sign-off"
-        echo "  *_magic_*.spef    kit's min, nom and max rules made with open tools, used by no timing here"
+        echo "Parasitics"
+        echo "  ${level}_CORNER.spef are sign-off's own, extracted with the kit's default rules"
+        echo "  (IHP_rcx_patterns.rules) and copied from build/signoff/$level/parasitics."
+        for corner in $corners; do
+            printf '  %-22s capacitance unit %s, timed by sign-off at %s\n' "${level}_$corner.spef" \
+                "$(sed -n 's/^\*C_UNIT //p' "$folder/${level}_$corner.spef")" "${signoff_corner[$corner]}"
+        done
+        echo
+        echo "Constraints"
+        echo "  ${level}_MODE_CORNER.sdc are flow/$level/MODE.sdc with each port budget's reference pin"
+        echo "  as sign-off resolves it at that corner. They read with these files alone."
+        echo "  ${level}_timing_check.txt times both SDCs from these files and gives sign-off's figures."
+        echo
+        echo "Test and changes"
+        echo "  ${level}_scan_chains.txt lists every scan chain in shift order, ${level}_spares.txt every spare cell."
         echo
         echo "Estimates and limits"
         if [ "$level" = bf_tile ]; then
@@ -346,11 +421,12 @@ manifest() {
             echo "  ESTIMATE: bf_top.lef, bf_top_*.lib and bf_top.v rest on the tile's abstract and"
             echo "  timing models (build/flow/bf_tile/views), so no path inside a tile is in the top's models."
             model_extraction "$handoff/work/bf_top/views" bf_top
+            echo "  bf_top_*.lib: pin limits from the SDC's drivers and loads and the kit's limits at each port's cells,"
+            echo "  cell_leakage_power (pW) with four tiles from bf_tile's final database:$(for corner in $corners; do printf ' %s %s' $corner "$(sed -n 's/^ *cell_leakage_power : \(.*\);$/\1/p' "$folder/bf_top_$corner.lib")"; done)."
             tile_models
             echo "  SRAM models are the kit's at slow, typical and fast. The fast SRAM model is at -55 C"
             echo "  and the fast cells at -40 C."
         fi
-        echo "  The SDCs source /opt/signoff/sdc.tcl of the sign-off tool for at_mean_arrival."
     } > "$folder/manifest.txt"
 }
 

@@ -1,201 +1,108 @@
 # ============================================================================
-# scan_shift.tcl   Scan chains traced in a placed database
+# scan_shift.tcl   Netlist and chain view for the scan shift
 # ============================================================================
-
-# Run by openroad with SCAN_DB, SCAN_DIR (the output folder), optional
-# SCAN_CUT (a chain number) and optional SCAN_SEGMENTS (chain files of
-# hardened blocks inside this level). Writes the netlist, the chains and the
-# testbench's view of the ports, and with SCAN_CUT a second netlist whose cut
-# chain has one scan input tied high.
 
 set directory $::env(SCAN_DIR)
 set cut       [expr {[info exists ::env(SCAN_CUT)] ? $::env(SCAN_CUT) : ""}]
-set segments  [expr {[info exists ::env(SCAN_SEGMENTS)] ? $::env(SCAN_SEGMENTS) : ""}]
 
 read_db $::env(SCAN_DB)
 set block [ord::get_db_block]
 set level [$block getName]
 
 proc fail {text} {
-    puts "FAIL scan trace: $text"
+    puts "FAIL scan view: $text"
     exit 1
 }
 
 # ============================================================================
-# Hardened blocks
+# Chain list
 # ============================================================================
 
-# A block's chain file lists "chain length inverted" per line. Its chain k
-# counts as one segment of that length from scan_in[k] to scan_out[k].
-array set segment_length {}
-array set segment_inverted {}
-foreach file $segments {
-    set master [file rootname [file tail $file]]
-    set handle [open $file]
-    foreach line [split [read $handle] "\n"] {
-        if {[llength $line] < 3 || [string match #* $line]} continue
-        lassign $line chain length inverted
-        set segment_length($master,$chain) $length
-        set segment_inverted($master,$chain) $inverted
-    }
-    close $handle
+# The list is read as the tester would read it. Its positions must run from
+# 1 to the chain's length without a gap, so that the simulation is the only
+# judge of the length itself.
+set ports 0
+while {[$block findBTerm "scan_in\[$ports\]"] ne "NULL"} {
+    incr ports
 }
 
-# ============================================================================
-# Trace
-# ============================================================================
-
-# Cells that pass a scan signal on unchanged or inverted
-proc passing {master} {
-    set name [$master getName]
-    if {[regexp {^sg13g2_(buf|dlygate)} $name]} {
-        return 0
+array set length {}
+array set inverted {}
+array set flops {}
+set chain -1
+set handle [open $::env(SCAN_LIST)]
+set number 0
+foreach line [split [read $handle] "\n"] {
+    incr number
+    if {[regexp {^\s*(#|$)} $line]} continue
+    if {[catch {llength $line}]} {
+        fail "line $number of the list cannot be read: $line"
     }
-    if {[regexp {^sg13g2_inv_} $name]} {
-        return 1
-    }
-    return ""
-}
-
-proc output_iterm {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return "NULL"
-}
-
-# Scan inputs, block segments and scan outputs that a net reaches through buffers
-# and inverters, each as {kind object parity}
-proc successors {net parity} {
-    global segment_length
-    set found {}
-    if {$net eq "NULL"} {
-        return $found
-    }
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst   [$iterm getInst]
-        set master [$inst getMaster]
-        set pin    [[$iterm getMTerm] getName]
-        if {$pin eq "SCD"} {
-            lappend found [list flop $inst $parity]
-        } elseif {[regexp {^scan_in\[(\d+)\]$} $pin -> chain] \
-                      && [info exists segment_length([$master getName],$chain)]} {
-            lappend found [list segment [list $inst $chain] $parity]
-        } elseif {[set inverting [passing $master]] ne ""} {
-            set output [output_iterm $inst]
-            if {$output ne "NULL"} {
-                lappend found {*}[successors [$output getNet] [expr {$parity ^ $inverting}]]
+    switch -- [lindex $line 0] {
+        chain {
+            if {[info exists next] && $next != $length($chain) + 1} {
+                fail "chain $chain ends at position [expr {$next - 1}] of $length($chain)"
             }
-        }
-    }
-    foreach bterm [$net getBTerms] {
-        if {[string match {scan_out\[*} [$bterm getName]]} {
-            lappend found [list port [$bterm getName] $parity]
-        }
-    }
-    return $found
-}
-
-proc flop_output {inst} {
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        return [list $net [expr {[[$iterm getMTerm] getName] eq "Q_N"}]]
-    }
-    return [list NULL 0]
-}
-
-set chains 0
-while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} {
-    incr chains
-}
-if {$chains == 0} {
-    fail "$level has no scan_in ports"
-}
-
-set chain_file [open $directory/$level.chains w]
-puts $chain_file "# chain length inverted first middle last"
-array set middle {}
-
-for {set chain 0} {$chain < $chains} {incr chain} {
-    set net      [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    set parity   0
-    set length   0
-    set members  {}
-    set visited  [dict create]
-    while 1 {
-        set next [successors $net $parity]
-        if {[llength $next] == 0} {
-            fail "chain $chain ends after $length flops without reaching scan_out\[$chain\]"
-        }
-        if {[llength $next] != 1} {
-            set names {}
-            foreach entry $next {
-                lappend names "[lindex $entry 0] [lindex $entry 1]"
+            lassign $line - listed in out size parity
+            if {$listed != $chain + 1 || $in ne "scan_in\[$listed\]" || $out ne "scan_out\[$listed\]"} {
+                fail "line $number: chain $listed out of order"
             }
-            fail "chain $chain after $length flops reaches [llength $next] scan inputs or ports: $names"
+            set chain $listed
+            set length($chain)   $size
+            set inverted($chain) $parity
+            set flops($chain)    {}
+            set next 1
         }
-        lassign [lindex $next 0] kind object parity
-        if {$kind eq "port"} {
-            if {$object ne "scan_out\[$chain\]"} {
-                fail "chain $chain ends at $object"
+        flop {
+            lassign $line - position - - - name
+            if {$chain < 0 || $position != $next} {
+                fail "line $number: position $position where $next was due"
             }
-            break
+            lappend flops($chain) [list $position $name]
+            incr next
         }
-        if {$kind eq "segment"} {
-            lassign $object inst index
-            set master [[$inst getMaster] getName]
-            incr length $segment_length($master,$index)
-            set parity [expr {$parity ^ $segment_inverted($master,$index)}]
-            set net [[$inst findITerm "scan_out\[$index\]"] getNet]
-            lappend members "[$inst getName]/scan_in\[$index\]"
-            continue
+        segment {
+            lassign $line - first last size
+            if {$chain < 0 || $first != $next || $last - $first + 1 != $size} {
+                fail "line $number: segment $first to $last of $size flops where $next was due"
+            }
+            set next [expr {$last + 1}]
         }
-        if {[dict exists $visited [$object getName]]} {
-            fail "chain $chain loops at [$object getName]"
+        default {
+            fail "line $number of the list cannot be read: $line"
         }
-        dict set visited [$object getName] 1
-        lappend members [$object getName]
-        incr length
-        lassign [flop_output $object] net inverting
-        set parity [expr {$parity ^ $inverting}]
     }
-    if {$length == 0} {
-        fail "chain $chain holds no flops"
-    }
-    set middle($chain) [lindex $members [expr {[llength $members] / 2}]]
-    puts $chain_file [format "%-3d %6d %d %s %s %s" $chain $length $parity \
-        [lindex $members 0] $middle($chain) [lindex $members end]]
-    puts "Chain $chain: $length flops"
 }
-close $chain_file
+close $handle
+if {$chain < 0} {
+    fail "the list holds no chain"
+}
+if {$next != $length($chain) + 1} {
+    fail "chain $chain ends at position [expr {$next - 1}] of $length($chain)"
+}
+if {$chain + 1 != $ports} {
+    fail "the list holds [expr {$chain + 1}] chains and $level has $ports scan inputs"
+}
+set chains $ports
 
 # ============================================================================
 # Testbench view
 # ============================================================================
 
-# Clocks get the shift clock, resets and test_mode are held at 1, and every
-# other input is left unknown to show that shift depends on none of them.
+# Icarus has no unpacked array parameters, so the list's figures are
+# functions.
 set lengths {}
 set inversions {}
-set handle [open $directory/$level.chains]
-foreach line [split [read $handle] "\n"] {
-    if {[llength $line] < 3 || [string match #* $line]} continue
-    lappend lengths [lindex $line 1]
-    lappend inversions [lindex $line 2]
+for {set chain 0} {$chain < $chains} {incr chain} {
+    lappend lengths $length($chain)
+    lappend inversions $inverted($chain)
 }
-close $handle
 
-# Icarus has no unpacked array parameters, so the lengths are functions.
 set view [open $directory/chains.svh w]
 puts $view "localparam int CHAINS  = $chains;"
 puts $view "localparam int LONGEST = [tcl::mathfunc::max {*}$lengths];"
 puts $view ""
-foreach {function values} [list chain_length $lengths chain_inverted $inversions] {
+foreach {function values} [list listed_length $lengths listed_inverted $inversions] {
     puts $view "function automatic int $function (int chain);"
     puts $view "  case (chain)"
     set index 0
@@ -210,6 +117,8 @@ foreach {function values} [list chain_length $lengths chain_inverted $inversions
 }
 close $view
 
+# Clocks get the shift clock, resets and test_mode are held at 1, and every
+# other input is left unknown to show that shift depends on none of them.
 set view [open $directory/instance.svh w]
 puts $view "$level dut ("
 set connections {}
@@ -241,33 +150,58 @@ puts $view "[join $connections ",\n"]\n);"
 close $view
 
 write_verilog $directory/$level.v
+puts "Scan view of $level: $chains chains"
 
 # ============================================================================
 # Cut chain
 # ============================================================================
 
-# The scan input of the chain's middle flop moves to a tie-high net.
+# The scan input of the listed flop nearest the chain's middle moves to a
+# tie-high net.
 if {$cut ne ""} {
-    if {![info exists middle($cut)]} {
+    if {![info exists length($cut)]} {
         fail "no chain $cut to cut"
     }
-    set victim [$block findInst $middle($cut)]
-    if {$victim eq "NULL" || [$victim findITerm SCD] eq "NULL"} {
-        fail "the middle of chain $cut is not a flop"
+    if {![llength $flops($cut)]} {
+        fail "chain $cut has no flop of its own to cut"
     }
-    set high ""
+    set middle [expr {($length($cut) + 1) / 2}]
+    set best ""
+    foreach entry $flops($cut) {
+        lassign $entry position name
+        if {$best eq "" || abs($position - $middle) < abs([lindex $best 0] - $middle)} {
+            set best $entry
+        }
+    }
+    set name [lindex $best 1]
+    set victim "NULL"
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq "sg13g2_tiehi"} {
-            set high [[output_iterm $inst] getNet]
+        if {[string map {\\ {}} [$inst getName]] eq $name} {
+            set victim $inst
             break
         }
     }
-    if {$high eq ""} {
-        fail "no tie-high cell to cut chain $cut with"
+    if {$victim eq "NULL" || [$victim findITerm SCD] eq "NULL"} {
+        fail "$name of chain $cut is not a scan flop of $level"
+    }
+    set high ""
+    foreach inst [$block getInsts] {
+        # The spares' ties are dont_touch and take no new pin.
+        if {[[$inst getMaster] getName] eq "sg13g2_tiehi" && ![$inst isDoNotTouch]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set high [$iterm getNet]
+                }
+            }
+            break
+        }
+    }
+    if {$high eq "" || $high eq "NULL"} {
+        fail "no tie-high net to cut chain $cut with"
     }
     set scd [$victim findITerm SCD]
     $scd disconnect
     $scd connect $high
     write_verilog $directory/${level}_cut$cut.v
-    puts "Chain $cut cut at $middle($cut)"
+    puts "Chain $cut cut at position [lindex $best 0], $name"
 }

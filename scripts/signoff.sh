@@ -58,6 +58,8 @@ wait $tile_signoff
 step tile_signoff test "$(cat build/signoff_logs/tile_step.rc)" = 0
 step top_signoff signed_off bf_top
 step handoff make_step handoff
+step handoff_timing_fails make_step handoff-timing-bad
+step spare_list_fails make_step spare-list-bad
 
 # Checks of the project's own
 step flat_timing make_step flat-timing
@@ -76,6 +78,7 @@ step antenna_strict make_step antenna-strict
 step antenna_strict_fails make_step antenna-strict-bad
 step floorplan_tile make_step check-floorplan
 step floorplan_tile_fails make_step check-floorplan-bad
+step floorplan_spares_fails make_step check-floorplan-spares-bad
 step floorplan_top make_step check-floorplan-top
 step floorplan_top_fails make_step check-floorplan-top-bad
 

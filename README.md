@@ -95,19 +95,21 @@ is required.
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the
 model tests, checks that the cases are current, compares the limits with the
 locked copies, runs `signoff` on design, bench, coverage and mutants at both
-levels, carries `bf_tile` through global placement with the floorplan check,
-runs the scan shift simulation through the tile's four chains, the
-four-state reset simulation of `bf_top` in Icarus, the latency check and the
-table-port order check of interface section 4.2 (each also on a bad input,
-which must fail), and runs `signoff --early` at both levels. Its CPU sets
-follow `nproc`.
+levels, carries `bf_tile` through global placement with the floorplan check
+(spare cells included), runs the four-state reset simulation of `bf_top`
+in Icarus, the latency check and the table-port order check of interface
+section 4.2 (each also on a bad input, which must fail), and runs
+`signoff --early` at both levels. The scan shift simulation needs the
+final databases and their chain lists, so it runs in `make signoff` only.
+Its CPU sets follow `nproc`.
 
 `make signoff` (`scripts/signoff.sh`) builds both levels from the committed
 files to GDS, the top's ECO stage included, runs `signoff run` on both
-configurations, builds the hand-off views (`make handoff`) and then runs the
-project's own checks: flat timing of the top across its tiles with the
-clock figures (`make flat-timing`), scan shift through every chain of both
-levels, the four-state simulation, the latency bound and tag order
+configurations, builds the hand-off views (`make handoff`, with its timing
+check of the hand-off constraints) and then runs the project's own checks:
+flat timing of the top across its tiles with the clock figures
+(`make flat-timing`), scan shift of both final netlists through every chain
+against the hand-off's chain lists, the four-state simulation, the latency bound and tag order
 (`make latency`, `make latency-tag-bad`), the table-port order
 (`make table-meet`), the stricter antenna check of the merged GDS
 (`make antenna-strict`) and the floorplan targets of both levels
@@ -117,10 +119,20 @@ check passes. The release runs from a clean clone are recorded in
 `runs/2026-12-24-release.rst` (at `a19e14c`, not signed off) and
 `runs/2026-12-24-release-signed.rst` (release 1.0).
 
-`make handoff` writes the GDS, LEF, Liberty at three corners, both
-netlists, SPEF and SDC of both levels to `build/handoff/LEVEL/` from the
-final databases, with a manifest that names the commit (see the
-integration notes, `doc/integration.rst`, section 8).
+`make handoff` writes the GDS, LEF, Liberty at three corners (the top's
+with pin limits and leakage), both netlists, sign-off's SPEF of each
+corner, an SDC of each mode and corner that reads without the sign-off
+tool, the scan chain and spare cell lists of both levels to
+`build/handoff/LEVEL/` from the final databases, with a manifest that
+names the commit. It then times each level from the hand-off files alone
+with the project's and the hand-off constraints, and fails unless both
+give the same worst slack (see the integration notes, `doc/integration.rst`,
+section 8).
+
+A release is run from a clean clone with an empty build folder and without
+`SIGNOFF_RECORD`, so that nothing in the clone changes and the hand-off
+manifest names a clean commit. Sign-off's `record` check then holds the
+release run to the figures that `runs/signoff.csv` already holds.
 
 Flow stages run per block: `make synth-bf_tile`, `make place-bf_tile`,
 `make views-bf_tile`, `make final-bf_top`, and so on (`make help`). The top
@@ -163,10 +175,18 @@ that they are not mistaken for results.
   (DRT-1010). Re-extracting the routed top in the same session dropped the
   router's minimum-area patches (6,859 errors at sign-off), so the stage
   does not report slack after its routing; sign-off does.
-* The top's Metal5 now runs between the tile's Metal5 straps. The top's DRC
-  treats the tile as a black box, and no DRC of the flattened layout over
-  the tile outlines has been run; the router keeps spacing to the straps of
-  the abstract, which equal the tile's GDS.
+* The top's Metal5 now runs between the tile's Metal5 straps, and the top's
+  DRC treats each tile as a black box. The GDS that sign-off reads holds the
+  tiles' whole layout, but the layout that its deck checks keeps, inside
+  each tile outline, only the tile's 25 Metal5 straps and short pieces of
+  its Metal2 and Metal3 wiring at the pins, within 7.1 um of the edge. The
+  spacing of the top's Metal5 to the straps, which are the tile's only
+  Metal5, and of the top's wires to the tile's pins was therefore checked,
+  and passed in the release run. The rest of the tile's metal, its vias,
+  wells and devices were not in that layout, so no rule between them and
+  the top's shapes was evaluated, and no DRC of the flattened layout has
+  been run. Density was checked at neither level, since the GDS holds no
+  fill.
 * Mutant survivors of the last function run (the bars were met), none
   visible at the ports under legal stimulus: the write pointer not advancing
   at a line start, since a line reads only its own samples and the 13-cycle
@@ -180,8 +200,6 @@ that they are not mistaken for results.
   `make table-meet`, a monitor around the testbench, because the order is
   decided inside the table port. At the ports the sign-off bench sees only
   the SLVERR or OKAY answer and the sums.
-* The scan shift simulation of the top runs on the placed database, not
-  the routed one.
 * Every flop of the kit has a reset pin, so 1,860 tie cells (13,500 um2 per
   tile) hold the reset pins of the flops without reset. They are counted in
   the 58% start utilization.
@@ -192,7 +210,15 @@ that they are not mistaken for results.
   delay, and so differ from sign-off's.
 * The top's IR drop assumes feeds at the die edges only, since the chip's
   grid above the block is not known here.
-* The hand-off's three open-tool extraction sets give 2.4 to 3.0 times the
-  wire capacitance of the default set and are used by no timing figure. The
-  top's views rest on the tile's abstract and timing models, and the SDCs
-  source the sign-off tool's `sdc.tcl`.
+* The top's views rest on the tile's abstract and timing models. The
+  top's model has scalar clock and check arcs, so the chip's timing does
+  not see how the insertion delay changes with the slew at the clock pin
+  up to its limit of 0.15 ns.
+* The spare flops are sinks that no path times, so the tree builder does
+  not balance them: 5 of the tile's 20 arrive 0.17 to 0.19 ns before the
+  mean of its registers at the slow corner. A further cluster of the feeders lies 14 um from a grid
+  cluster. The spares' tie nets carry 16 and 10 inputs, above the kit's
+  fanout of 8, which the timer does not check on constant pins.
+* The ECO's routed round buffers a flop or tile output that the reroute
+  left over a limit, and resizes other gates. A tile output whose net it
+  cannot fix at the top would need a change in the tile.
