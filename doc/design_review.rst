@@ -232,19 +232,19 @@ corners.
      - serious
      - The floorplan check now holds each level to 20 clusters, each with the mix of specification 10.8, every spare input on a tie of its own cluster, the right ``dont_touch`` and every spare flop clocked from ``clk`` or ``reg_clk``. The spare list fails on a spare flop without a clock port.
      - ``make check-floorplan``, ``make check-floorplan-top``, ``make check-floorplan-spares-bad``, ``make spare-list-bad``
-     - open until the release run
+     - passed in the release run at dfaf387, see runs (2026-12-24-release-1.1)
    * - S2
      - Four new checks had no bad input of their own: the pin-limit rules of the top's model, the chain list's rule on scan flops outside every chain, and the hand-off SDC's lookup of its reference pins.
      - minor
      - The pin-limit and chain-list rules were each run once on a bad input by hand, and the run record gives the messages. The reference-pin lookup is an internal assertion and has none.
      - Run record of release 1.1.
-     - open until the release run
+     - done: the messages are in runs (2026-12-24-release-1.1)
    * - S3
      - The typical-corner SDCs were handed off but never timed back.
      - minor
      - The hand-off timing step also times the typical corner in both modes.
      - ``make handoff``
-     - open until the release run
+     - passed in the release run at dfaf387: both SDCs equal sign-off at every mode and corner
    * - S4
      - The top's grid pitch was stated as 311.3 x 310.6 um, from the configured core. The rows end at 1,243.62 um, which gives 310.0 um.
      - minor

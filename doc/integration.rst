@@ -18,10 +18,12 @@ and their behaviour are given in "Morondava-BF ports and registers", and the
 function, timing schedule and floorplan in "Morondava-BF receive beamformer
 datasheet".
 
-Release 1.0 is signed off at both levels: the tile and the top each pass
+Release 1.1 is signed off at both levels: the tile and the top each pass
 their whole sign-off run, and flat timing of the top across its tiles
-passes (Release run at 5ae38c3, 2026-12-24). Each figure here names the
-run that gave it. The
+passes (Release run at dfaf387, 2026-12-24). It adds spare cells at both
+levels (section 7.2) and hand-off views that need none of this project's
+tools (section 8) to release 1.0. Each figure here names the run that gave
+it. The
 views are written from the final databases of that run (section 8), and the
 manifest beside them names the commit.
 
@@ -118,8 +120,8 @@ following table.
 =========  ==========  ==================  ===================================================
 Level      Limit       Measured            Run
 =========  ==========  ==================  ===================================================
-bf_tile    1.5%        0.060% (0.72 mV)    Release run at 5ae38c3, tile sign-off
-bf_top     1.5%        0.53% (6.4 mV)       Release run at 5ae38c3, top sign-off
+bf_tile    1.5%        0.085% (1.02 mV)    Release run at dfaf387, tile sign-off
+bf_top     1.5%        0.55% (6.6 mV)      Release run at dfaf387, top sign-off
 =========  ==========  ==================  ===================================================
 
 4. Clocks
@@ -144,23 +146,23 @@ table, from the pin to the registers of all levels.
 ========================================  ===========  ===========  ==========
 Figure                                    Slow         Fast         Limit
 ========================================  ===========  ===========  ==========
-Latest insertion, ``clk``                 3.442 ns     1.421 ns     5.1 ns
-Mean insertion, all ``clk`` registers     3.160 ns     1.296 ns     none
-Mean insertion, top's ``clk`` registers   3.182 ns     1.314 ns     none
-Mean insertion, ``reg_clk`` registers     3.259 ns     1.344 ns     none
-Port registers of ``clk``                 3.058 to     1.268 to     none
-                                          3.212 ns     1.330 ns
-Skew, all ``clk`` registers               0.360 ns     0.152 ns     0.6 ns
+Latest insertion, ``clk``                 3.537 ns     1.461 ns     5.1 ns
+Mean insertion, all ``clk`` registers     3.236 ns     1.329 ns     none
+Mean insertion, top's ``clk`` registers   3.268 ns     1.351 ns     none
+Mean insertion, ``reg_clk`` registers     3.337 ns     1.376 ns     none
+Port registers of ``clk``                 3.143 to     1.292 to     none
+                                          3.354 ns     1.389 ns
+Skew, all ``clk`` registers               0.381 ns     0.158 ns     0.6 ns
 ========================================  ===========  ===========  ==========
 
 The figures come from the flat timing check of the release run (Release
-run at 5ae38c3, 2026-12-24), and the port registers' range is the mean
+run at dfaf387, 2026-12-24), and the port registers' range is the mean
 of all registers plus the least and greatest offsets that the same run
 lists for them. The port budgets count from the clock arrival at a register
 near the mean of the top's own registers in the constraints. The chip
 should therefore balance its registers that face the block's ports against
-3.18 ns (slow) and 1.31 ns (fast) of ``clk`` insertion, and 3.26 ns and
-1.34 ns of ``reg_clk`` insertion.
+3.27 ns (slow) and 1.35 ns (fast) of ``clk`` insertion, and 3.34 ns and
+1.38 ns of ``reg_clk`` insertion.
 
 5. Resets
 =========
@@ -194,7 +196,7 @@ synchronizers and opens every clock gate, and ``scan_en`` = 1 selects shift.
 In functional operation the chip holds both at 0. Shift runs at 25 MHz on
 both clock pins, and every flip-flop shifts on the rising edge of its pin.
 Every chain stays within one clock domain and none is inverted. The chains
-of the release 1.0 final databases are given in the following table.
+of release 1.1 are given in the following table.
 
 =====================  ===========  ===============  =====================================
 ``scan_in[n]``,        Clock        Flip-flops       Path
@@ -230,11 +232,9 @@ pseudo-random pattern through all chains at once, measures each chain's
 length and inversion from the returned stream, and fails unless both equal
 the list. Buffers, hold buffers and delay cells on the scan paths are
 modelled without delay, and fill cells, decoupling cells and antenna diodes
-as empty cells. The lists and the check were run on the final databases of
-release 1.0 (Release run at 5ae38c3, 2026-12-24) after the check moved from
-the placed to the final netlist, and all four chains of the tile and all 22
-of the top shifted at their listed lengths. Those databases hold no spare
-cells.
+as empty cells. In the release run of release 1.1 (at dfaf387) all four
+chains of the tile and all 22 of the top shifted at their listed lengths,
+and each level's 20 spare flip-flops were outside every chain.
 
 6.2 SRAM pins
 -------------
@@ -463,17 +463,17 @@ Pin                   Rule               Slow         Typical      Fast
 ``adc_valid``         input              2.5074 ns    2.5074 ns    2.5074 ns
 ``rst_n``             input              2.5074 ns    2.5074 ns    2.5074 ns
 ``scan_en``           input              2.5074 ns    2.5074 ns    2.5074 ns
-``out_valid``         output             0.2906 pF    0.2916 pF    0.2926 pF
-``out_iq[0]``         output             0.2901 pF    0.2912 pF    0.2922 pF
-``s_axi_rdata[7]``    output             0.1348 pF    0.1525 pF    0.1702 pF
-``scan_out[3]``       output             0.2618 pF    0.2659 pF    0.2700 pF
-``s_axi_bresp[0]``    tie cell           0.2982 pF    0.2984 pF    0.2986 pF
+``out_valid``         output             0.2855 pF    0.2870 pF    0.2886 pF
+``out_iq[0]``         output             0.2867 pF    0.2881 pF    0.2895 pF
+``s_axi_rdata[5]``    output             0.1513 pF    0.1672 pF    0.1832 pF
+``scan_out[3]``       output             0.2437 pF    0.2497 pF    0.2558 pF
+``s_axi_bresp[0]``    tie cell           0.2975 pF    0.2977 pF    0.2980 pF
 ====================  =================  ===========  ===========  ===========
 
-``s_axi_rdata[7]`` has the least capacitance left of all outputs, because
-its output buffer already drives 165 fF of wire at slow. The largest
-transition that the constraints' driver gives at an input is 0.172 ns
-(``adc_valid``, slow).
+``s_axi_rdata[5]`` has the least capacitance left of all outputs, because
+its driver already carries 149 fF of its own net at slow. The largest
+transition that the constraints' driver gives at an input is 0.849 ns
+(``scan_in[16]``, slow).
 
 The model's ``cell_leakage_power`` is the sum of three parts at the model's
 corner. The top's own cells (spare, fill, decoupling and antenna cells
@@ -487,17 +487,16 @@ following table in uW (the model gives pW).
 =============  ===========  ===========  ===========
 Part           Slow         Typical      Fast
 =============  ===========  ===========  ===========
-Top cells      24.03        39.17        140.2
+Top cells      24.32        38.98        139.4
 SRAMs          6.43         1.03         2.75
-Tiles (4)      59.79        40.10        131.1
-Total          90.25        80.31        274.0
+Tiles (4)      60.34        39.37        128.1
+Total          91.09        79.39        270.2
 =============  ===========  ===========  ===========
 
 The fast figures exceed the slow ones because the kit's fast cell library
 gives several times the leakage of its slow one, although it is
-characterized at -40 C. The figures come from ``make handoff`` on the
-final databases of release 1.0 (Release run at 5ae38c3, 2026-12-24), which
-hold no spare cells. The models read without warnings in OpenSTA
+characterized at -40 C. The figures come from ``make handoff`` in the
+release run of release 1.1, spare cells included. The models read without warnings in OpenSTA
 (``read_liberty``) and in Yosys (``read_liberty -lib``).
 
 8.3 What the views leave out
@@ -515,7 +514,9 @@ The views leave out the following, which the chip must allow for.
   -40 C.
 * The GDS holds no metal fill, which is left to the chip's fill step.
 * Each level's DRC checked that level alone and passed with the kit's main
-  and extra rules (Release run at 5ae38c3, 2026-12-24). The tile's run
+  and extra rules (Release runs at 5ae38c3 and dfaf387, 2026-12-24, whose
+  reports give the same black-box notes; the kept shapes were counted in
+  the first). The tile's run
   covered its whole layout. The top's run treated the tiles and the SRAMs as
   black boxes and kept, inside each tile outline, only the tile's Metal5
   straps and the Metal2 and Metal3 at its pins, so the spacing of the top's
@@ -535,9 +536,12 @@ The views leave out the following, which the chip must allow for.
 ==============
 
 The project's pending list is empty: no check of either level's sign-off
-and no check of the project's own is open (Release run at 5ae38c3,
+and no check of the project's own is open (Release run at dfaf387,
 2026-12-24). The earlier release run at a19e14c left one capacitance pin
 of the top and two flat-timing figures open; the top's ECO stage closed
-them (ECO trials, 2026-12-24).
+them (ECO trials, 2026-12-24). The first sign-off of the top with spare
+cells left four capacitance pins and 39 slew pins open after the ECO's
+full reroute; the ECO's routed round closed them (Spare cells and the
+ECO's routed round, 2026-12-24).
 
 

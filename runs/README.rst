@@ -60,6 +60,12 @@ Date        Run                              Stage       WNS (ns)  TNS (ns)  Hol
 2026-12-24  bf_top, ECO trial 1 (tap trim)   final       not kept  not kept  not kept  0         0      not recorded
 2026-12-24  bf_top, ECO trial 3 (85% cap)    final       +0.456    0.00      +0.041    0         0      239,846
 2026-12-24  bf_top, release 1.0 (5ae38c3)    final       +0.456    0.00      +0.041    0         0      239,846
+2026-12-24  bf_tile, spare cells             final       +0.342    0.00      +0.056    0         0      235,578
+2026-12-24  bf_top, spare cells              final       not kept  not kept  not kept  0         not    not recorded
+                                                                                                 run
+2026-12-24  bf_top, routed round, sizing     final       not kept  not kept  -0.012    0         0      not recorded
+2026-12-24  bf_top, routed round, buffers    final       +0.057    0.00      +0.030    0         0      244,476
+2026-12-24  bf_top, release 1.1 (dfaf387)    final       +0.057    0.00      +0.030    0         0      244,476
 ==========  ===============================  ==========  ========  ========  ========  ========  =====  ============
 
 The last two bf_tile rows and the routed bf_top row give sign-off figures
@@ -84,3 +90,8 @@ The row "release (ECO at 75%)" is the first release run, recorded in
 The ECO trials on a copy of its build are in ``2026-12-24-bf_top-eco.rst``,
 and release 1.0, signed off at both levels, in
 ``2026-12-24-release-signed.rst``.
+The spare-cell rows of both levels and the ECO's routed round are in
+``2026-12-24-spares.rst``: the first top run failed sign-off's electrical
+check (four capacitance and 39 slew pins) and the first routed round a hold
+check, and their slack figures were overwritten by the runs after them.
+Release 1.1 is in ``2026-12-24-release-1.1.rst``.

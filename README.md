@@ -13,22 +13,40 @@ cycle. The block has two levels: the tile `bf_tile`, hardened once and placed
 four times, and the top `bf_top` with the tiles, ten SRAM macros, the
 sequencer, the AXI4-Lite register bus and the output collector.
 
-![bf_top after routing](runs/bf_top-final.png)
+![bf_top after routing](runs/bf_top-spares.png)
 
 The picture shows the routed `bf_top` of the release run (2,500 x 1,250 um,
 fill cells included): the eight sample buffers in pairs along the north,
-the four tiles, and the two delay tables in the south band, drawn by
-`scripts/layout_picture.py` from the final database.
+the four tiles, the two delay tables in the south band, and the 20 spare
+clusters as red squares, drawn by `scripts/layout_picture.py` from the
+final database.
 
-**Release 1.0** is the design at commit `5ae38c3`, and every figure below
-comes from its release run (`runs/2026-12-24-release-signed.rst`): `make
+**Release 1.1** is the design at commit `dfaf387`, and every figure below
+comes from its release run (`runs/2026-12-24-release-1.1.rst`): `make
 signoff` and `make handoff` from a clean checkout with an empty build
-folder. **Both levels are signed off:** `bf_tile` and `bf_top` each give
+folder, without recording, so that the hand-off manifests name the clean
+commit. **Both levels are signed off:** `bf_tile` and `bf_top` each give
 `SIGNOFF PASS`, and every check of the project's own passes, flat timing
-with its clock figures included. `signoff/pending` is empty.
-`signoff run --release` gives `SIGNOFF PASS` at both levels at commit
-`379990f`, which adds only these records (`runs/2026-12-24-release-signed.rst`). An earlier release run at
-`a19e14c`, not signed off, is kept in `runs/2026-12-24-release.rst`.
+with its clock figures included. `signoff run --release` gives
+`SIGNOFF PASS` at both levels at the same commit. `signoff/pending` is
+empty. Release 1.1 changes no RTL. It adds to release 1.0:
+
+* 20 clusters of spare cells at each level, 280 cells, for changes in the
+  metal layers alone (specification, section 10.8), with their lists in the
+  hand-off;
+* a routed round in the top's ECO stage, which extracts the rerouted top
+  and strengthens or buffers the drivers that the reroute left near a
+  limit (`runs/2026-12-24-spares.rst`);
+* hand-off constraints of each mode and corner that read without the
+  sign-off tool, checked by timing each level from the hand-off files
+  alone; sign-off's own parasitics of each corner; pin limits and leakage
+  in the top's timing model; and a list of every scan chain, against which
+  the scan shift of both final netlists is checked (integration notes,
+  sections 6.1 and 8).
+
+Release 1.0 (commit `5ae38c3`, `runs/2026-12-24-release-signed.rst`) stays
+recorded, as does the earlier release run at `a19e14c`, not signed off
+(`runs/2026-12-24-release.rst`).
 
 **RTL freeze.** The files in `rtl/` are unchanged since commit `42eefc0`.
 An RTL change needs a reason from a report, a review or a failing test. The
@@ -45,25 +63,26 @@ netlists.
 
 | Target | Required | Measured | Check |
 |---|---|---|---|
-| Sign-off, both levels | `SIGNOFF PASS` | tile: `SIGNOFF PASS` (28 checks); top: `SIGNOFF PASS` (30 checks) | `signoff run` |
-| Core clock, slow corner with 5% OCV | 7.1428 ns, WNS >= 0 | tile +0.281 ns; top +0.456 ns; flat +0.310 ns | sign-off `slack`, `make flat-timing` |
-| Hold, fast corner | >= 0 | tile +0.050 ns; top +0.041 ns; flat +0.041 ns in the functional and the shift mode | as above |
+| Sign-off, both levels | `SIGNOFF PASS` | tile: `SIGNOFF PASS` (29 checks); top: `SIGNOFF PASS` (31 checks) | `signoff run` |
+| Core clock, slow corner with 5% OCV | 7.1428 ns, WNS >= 0 | tile +0.342 ns; top +0.057 ns; flat +0.057 ns | sign-off `slack`, `make flat-timing` |
+| Hold, fast corner | >= 0 | tile +0.056 ns; top +0.030 ns; flat +0.027 ns in the functional and the shift mode | as above |
 | Throughput | one sum every 2 cycles | 2.0 cycles per sum | sign-off bench, figure `bench_cycles_per_sum` |
 | Latency, buffer read to output | at most 13 cycles | 8 cycles at most over 44,852 sums in 11 runs | `make latency` (matched in the model's order) |
 | Sample valid to effect | at most 3 cycles | 3 (buffer write at edge 3) | specification 6.1, run `test=drops` |
 | Random sample-valid drops | 200 drops, bit-exact, RTL and final netlist | pass at both levels on RTL and on the synthesized and final netlists | sign-off `bench` and `gatesim`, run `test=drops,seed=7` |
-| Cells per tile | about 15,000 (limit 30,000) | 10,509 at synthesis, 13,544 placed | tile sign-off |
-| Cells at the top | about 13,000 (limit 26,000) | 3,926 at synthesis, 13,518 placed without fill (14 macros, 3,162 antenna diodes and the ties included) | top sign-off |
+| Cells per tile | about 15,000 (limit 30,000) | 10,509 at synthesis, 13,823 placed (280 spares included) | tile sign-off |
+| Cells at the top | about 13,000 (limit 26,000) | 3,926 at synthesis, 13,874 placed without fill (14 macros, the antenna diodes, the ties and 280 spares included) | top sign-off |
 | Outline | 2:1, long edges north and south | 2,500 x 1,250 um | `make check-floorplan-top` |
-| Tile start utilization | 58% | 58.0% at the floorplan, 63.8% final | floorplan check, tile sign-off |
+| Tile start utilization | 58% | 58.0% at the floorplan, 64.7% final | floorplan check, tile sign-off |
 | Channels between tiles | at most 40 um | 39.84 um | `make check-floorplan-top` |
-| Clock insertion delay, flat | at most 5.1 ns | 3.442 ns (slow), 1.421 ns (fast) | `make flat-timing` |
-| Clock skew, flat | at most 0.6 ns | 0.360 ns (slow), 0.152 ns (fast) | `make flat-timing` |
-| Port registers against their clock's mean | within 0.15 ns | clk -0.102 to +0.052 ns (slow), -0.028 to +0.034 ns (fast); reg_clk -0.067 to +0.088 ns (slow), -0.032 to +0.044 ns (fast) | `make flat-timing` |
-| reg_clk mean against clk mean | within 0.3 ns | +0.099 ns (slow), +0.047 ns (fast) | `make flat-timing` |
-| Static IR drop | 1.5% per level, 3% in all | tile 0.060%, top 0.53% (VDD), 0.38% (VSS) (fed at the die edges only) | sign-off `ir` |
+| Clock insertion delay, flat | at most 5.1 ns | 3.537 ns (slow), 1.461 ns (fast) | `make flat-timing` |
+| Clock skew, flat | at most 0.6 ns | 0.381 ns (slow), 0.158 ns (fast) | `make flat-timing` |
+| Port registers against their clock's mean | within 0.15 ns | clk -0.093 to +0.118 ns (slow), -0.037 to +0.060 ns (fast); reg_clk -0.118 to +0.051 ns (slow), -0.051 to +0.018 ns (fast) | `make flat-timing` |
+| reg_clk mean against clk mean | within 0.3 ns | +0.101 ns (slow), +0.047 ns (fast) | `make flat-timing` |
+| Static IR drop | 1.5% per level, 3% in all | tile 0.085%, top 0.55% (VDD), 0.41% (VSS) (fed at the die edges only) | sign-off `ir` |
 | Routing, DRC, LVS, antennas | clean | tile clean; top routing, DRC, LVS and antennas pass at sign-off; `make antenna-strict` passes with no gate over the allowance | sign-off, `make antenna-strict` |
-| Power | none | tile 9.05 mW, top 75.24 mW (tiles included) | sign-off `power` |
+| Power | none | tile 9.21 mW, top 75.97 mW (tiles included) | sign-off `power` |
+| Spare cells | about 2% of each level's placed cells | 280 per level in 20 clusters: 2.0% of the tile's 13,823 and of the top's 13,874 | `make check-floorplan`, `make check-floorplan-top` |
 | Function at both levels | design, bench, coverage, mutants | pass; tile 100% lines and branches, 30 of 30 mutants; top 100% lines, 99.3% branches, 29 of 30 mutants | `make ci`, sign-off runs |
 
 `ELEMENTS` is 64. The first syntheses gave 10,509 cells per tile at 64 and
@@ -116,8 +135,9 @@ against the hand-off's chain lists, the four-state simulation, the latency bound
 (`make check-floorplan`, `make check-floorplan-top`), each with its bad
 input. It exits with 0 only when both levels say `SIGNOFF PASS` and every
 check passes. The release runs from a clean clone are recorded in
-`runs/2026-12-24-release.rst` (at `a19e14c`, not signed off) and
-`runs/2026-12-24-release-signed.rst` (release 1.0).
+`runs/2026-12-24-release.rst` (at `a19e14c`, not signed off),
+`runs/2026-12-24-release-signed.rst` (release 1.0) and
+`runs/2026-12-24-release-1.1.rst` (release 1.1).
 
 `make handoff` writes the GDS, LEF, Liberty at three corners (the top's
 with pin limits and leakage), both netlists, sign-off's SPEF of each
@@ -150,13 +170,15 @@ that they are not mistaken for results.
   the flow on the routed database: delay cells ahead of the reset
   synchronizers (the functional constraints exclude the reset pins from
   hold), pads taken off clock taps that came out late on the extracted
-  layout, and stronger cells for drivers above 85% of their capacitance
-  limit. The last rule exists because `repair_design` judges by estimated
-  wires in that session, and the full reroute after it lengthened a
-  register-bus net from 268 fF to 335 fF in the release run before
-  (`runs/2026-12-24-bf_top-eco.rst`). One output register,
-  `u_regs.s_axi_rdata[15]`, drives 569 fF of its 600 fF at the ECO's
-  extraction and has no larger size; sign-off passed it.
+  layout, stronger cells for drivers above 85% of their capacitance limit,
+  and a routed round after its full reroute. The round exists because the
+  reroute laid four register-bus nets in three times their earlier length
+  (170 fF before it, 512 fF at sign-off) in the first run with spare cells
+  (`runs/2026-12-24-spares.rst`). The top's setup slack fell from +0.456 ns
+  in release 1.0 to +0.057 ns, on a path from the register bus (`reg_clk`)
+  to a table port's read data through a chain of fanout buffers of size 1
+  and 2. Its cause was not traced further, and no step of the ECO repairs
+  setup after the full reroute.
 * The ECO's tap trim measures against the tiles' mean arrival, since the
   session cannot see the registers inside the tiles; flat timing judges
   the result against the mean of all registers.
