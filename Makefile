@@ -410,6 +410,7 @@ include $(ROOT)/scripts/flat_timing.mk
 include $(ROOT)/scripts/handoff.mk
 include $(ROOT)/scripts/antenna.mk
 include $(ROOT)/scripts/masks.mk
+include $(ROOT)/scripts/drc.mk
 
 # ============================================================================
 # Help
@@ -426,6 +427,7 @@ help:
 	@echo "  flat-timing flat-timing-bad scan-shift-BLOCK scan-shift-bad four-state four-state-bad"
 	@echo "  cases cases-check ci power-sources table-meet table-meet-bad latency-tag-bad"
 	@echo "  antenna-strict antenna-strict-bad   antennas of the merged top GDS, diodes per layer"
+	@echo "  drc-flat drc-flat-bad   the kit's DRC deck on the merged top GDS, tiles and SRAMs included"
 	@echo "  signoff   both levels to GDS, both sign-off runs and every check above"
 	@echo "  handoff   GDS, LEF, Liberty, netlists, SPEF, SDC, chain and spare lists in BUILD/handoff/"
 	@echo "  handoff-timing-bad   the hand-off timing check on an SDC with one budget removed"

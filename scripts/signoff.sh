@@ -107,6 +107,8 @@ step table_meet make_step table-meet
 step table_meet_fails make_step table-meet-bad
 step antenna_strict make_step antenna-strict
 step antenna_strict_fails make_step antenna-strict-bad
+step drc_flat make_step drc-flat
+step drc_flat_fails make_step drc-flat-bad
 step floorplan_tile make_step check-floorplan
 step floorplan_tile_fails make_step check-floorplan-bad
 step floorplan_spares_fails make_step check-floorplan-spares-bad
