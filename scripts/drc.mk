@@ -15,13 +15,14 @@ drc-flat:
 
 # The kit's table SRAM alone must pass, its own markers listed and not
 # counted; two sample buffer SRAMs abutted in N and FS, as the top places
-# them, must fail on the NWell and Metal2 spacing at their shared edge
-# (tests/drc/sram_cases.py).
+# them, must fail on the NWell and Metal2 spacing at their shared edge, and
+# the same two 2 um apart must pass (tests/drc/sram_cases.py).
 drc-flat-bad:
 	@output=$(BUILD)/checks/drc_flat_bad
 	rm -rf $$output
 	mkdir -p $$output
-	$(PYTHON_EXE) $(ROOT)/tests/drc/sram_cases.py $$output/sram_single.gds $$output/sram_pair.gds
+	$(PYTHON_EXE) $(ROOT)/tests/drc/sram_cases.py $$output/sram_single.gds $$output/sram_pair.gds \
+	    $$output/sram_apart.gds
 	if ! bash $(ROOT)/scripts/drc_flat.sh $$output/sram_single.gds sram_single $$output/single \
 	    > $$output/single.log 2>&1; then
 	    cat $$output/single.log
@@ -38,4 +39,11 @@ drc-flat-bad:
 	grep -E '^DRC FLAT FAIL: counted markers .*NW\.b [1-9]' $$output/pair.log
 	grep -E '^M2\.b +[1-9][0-9]* +0 +RM_IHPSG13_' $$output/pair/summary.txt
 	grep -E '^NW\.b +[1-9][0-9]* +0 +sram_pair$$' $$output/pair/summary.txt
-	echo "drc-flat-bad: the spacing at the abutted SRAMs was reported, the table SRAM's own markers not counted"
+	if ! bash $(ROOT)/scripts/drc_flat.sh $$output/sram_apart.gds sram_apart $$output/apart \
+	    > $$output/apart.log 2>&1; then
+	    cat $$output/apart.log
+	    echo "drc-flat-bad: the check failed on the two SRAMs 2 um apart"
+	    exit 1
+	fi
+	grep -E '^DRC FLAT PASS: ' $$output/apart.log
+	echo "drc-flat-bad: the spacing at the abutted SRAMs was reported; the SRAMs apart and the table SRAM's own markers were not counted"

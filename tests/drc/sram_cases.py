@@ -3,7 +3,7 @@
 # sram_cases.py   Inputs of the flattened DRC check, from the kit's SRAMs
 # ============================================================================
 #
-# Usage: sram_cases.py SINGLE.gds PAIR.gds
+# Usage: sram_cases.py SINGLE.gds PAIR.gds APART.gds
 #
 # SINGLE holds the kit's table SRAM in MX, as the top places it. Its own
 # layout has markers of the kit's deck (Metal1 pins off the grid), which
@@ -11,10 +11,11 @@
 #
 # PAIR holds two of the kit's sample buffer SRAMs as the top's sample
 # buffers stand: one in N, the other in FS above it, their outlines
-# abutting. With 2 um between them the kit's deck finds nothing; abutted,
-# their NWell and Metal2 come too near each other at the shared edge, and
-# the check must count those markers, also those that the deck reports in
-# the SRAMs' own cells. The kit's layouts are read from the kit at run time.
+# abutting. Their NWell and Metal2 come too near each other at the shared
+# edge, and the check must count those markers, also those that the deck
+# reports in the SRAMs' own cells. APART holds the same pair with 2 um
+# between the outlines, which the check must pass. The kit's layouts are
+# read from the kit at run time.
 
 import os
 import sys
@@ -41,13 +42,15 @@ def write(path, name, macro, placements):
 
 
 def main():
-    if len(sys.argv) != 3:
-        sys.exit("usage: sram_cases.py SINGLE.gds PAIR.gds")
+    if len(sys.argv) != 4:
+        sys.exit("usage: sram_cases.py SINGLE.gds PAIR.gds APART.gds")
     # MX: mirrored about the x axis, its outline from 0 to TABLE_HEIGHT
     write(sys.argv[1], "sram_single", TABLE, [db.DTrans(db.DTrans.M0, 0.0, TABLE_HEIGHT)])
     # FS: mirrored about the x axis, its outline from BUFFER_HEIGHT to twice that
     write(sys.argv[2], "sram_pair", BUFFER, [db.DTrans(db.DTrans.R0, 0.0, 0.0),
                                              db.DTrans(db.DTrans.M0, 0.0, 2 * BUFFER_HEIGHT)])
+    write(sys.argv[3], "sram_apart", BUFFER, [db.DTrans(db.DTrans.R0, 0.0, 0.0),
+                                              db.DTrans(db.DTrans.M0, 0.0, 2 * BUFFER_HEIGHT + 2.0)])
 
 
 if __name__ == "__main__":
