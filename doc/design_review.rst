@@ -198,8 +198,8 @@ layers and the power grid.
      - Top Metal5 now runs between the tile's Metal5 straps, and the top's DRC treats the tile as a black box, of which its deck sees only the Metal5 straps and the Metal2 and Metal3 at the pins.
      - minor
      - None in the flow. The abstract's strap rectangles equal the 25 Metal5 polygons of the tile's GDS, so the router keeps its spacing to the real straps.
-     - Router check against the abstract, and the top's sign-off DRC of the release run at 5ae38c3, which checked the top's shapes against the 25 straps of each tile and passed. The tile's other metal, vias, wells and devices were not in the checked layout, density was not checked, and no flattened DRC of the tile outlines has been run.
-     - open
+     - Router check against the abstract, and the top's sign-off DRC of the release run at 5ae38c3, which checked the top's shapes against the 25 straps of each tile and passed. ``make drc-flat``, the kit's main deck on the merged GDS of release 1.2 with the tiles' whole layout, found no marker in or beside the tile outlines (Flattened DRC of the merged top, 2026-12-25). Density was not checked.
+     - passed in that run
    * - C6
      - Figures in comments and text were off: the wire length at which the ratio of 200 is reached, and the rows that the table ties reach.
      - minor
@@ -390,9 +390,9 @@ rerouted nets. The findings are given in the following table.
    * - E18
      - The top's DRC treats the tiles as black boxes, and the patch's wiring lies near the tile's south pins.
      - note
-     - None. The tile's own DRC covers the patch, and the README states that no DRC of the flattened top has been run.
-     - tile sign-off ``drc``
-     - open
+     - None. The tile's own DRC covers the patch.
+     - tile sign-off ``drc``, and ``make drc-flat`` on the merged GDS of release 1.2, which found no marker in or beside the tiles (Flattened DRC of the merged top, 2026-12-25)
+     - passed in that run
    * - E19
      - The rounding adder wraps for sums of 2,097,144 and more, which the 16 elements cannot reach (at most 1,478,656).
      - note
@@ -405,3 +405,24 @@ rerouted nets. The findings are given in the following table.
      - The README and runs/ give the change. The net names keep the patch's symbols (z, y, o, d0), which ``flow/bf_tile/patch.tcl`` defines.
      - none
      - done
+
+The kit's main deck was then run on the merged GDS of release 1.2, with the
+tiles' and the SRAMs' whole layouts in place, which sign-off's DRC of the
+top takes as black boxes. Its finding is given in the following table.
+
+.. list-table:: Flattened DRC of the merged top
+   :header-rows: 1
+   :widths: 6 30 8 28 28 8
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - F1
+     - The sample buffer SRAMs abut in pairs, one in N and one in FS. At the shared edge the kit's layouts bring their NWell within 0.01 um (NW.b, 0.62 um) and their Metal2 within 0.06 um (M2.b), in all four pairs of releases 1.0 to 1.2. Sign-off's DRC of the top leaves these markers uncounted, since it takes the kit's SRAMs as black boxes.
+     - serious
+     - None in releases 1.0 to 1.2, whose base layers are fixed. A base-layer respin parts each pair by at least 1.8 um (NW.b1), from strip P2 (specification, section 10.1). The pending list holds a row for sign-off's ``drc`` with a reason that starts with 'tool:'.
+     - ``make drc-flat`` on the merged top, and ``make drc-flat-bad``, in which two SRAMs abutted as in the top fail and the same two 2 um apart pass
+     - open: fails with 16 NW.b and 84 M2.b markers

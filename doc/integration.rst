@@ -27,6 +27,11 @@ it. The
 views are written from the final databases of that run (section 8), and the
 manifest beside them names the commit.
 
+Release 1.2 changes the tile's output saturation in its metal and via layers
+alone and is signed off at both levels at commit 714f310 (section 10). The
+merged layout of both releases breaks two of the kit's rules where the
+sample buffer SRAMs abut; sign-off does not count those markers (section 9).
+
 2. Outline and pins
 ===================
 
@@ -523,9 +528,11 @@ The views leave out the following, which the chip must allow for.
   covered its whole layout. The top's run treated the tiles and the SRAMs as
   black boxes and kept, inside each tile outline, only the tile's Metal5
   straps and the Metal2 and Metal3 at its pins, so the spacing of the top's
-  wires to the rest of the tile's layout near its outline was not checked.
-  No DRC of the flattened layout has been run, and density was checked at
-  neither level.
+  wires to the rest of the tile's layout near its outline was not checked
+  there. The kit's main deck on the merged GDS of release 1.2 (Flattened
+  DRC of the merged top, 2026-12-25) found no marker in or beside the
+  tiles, and 100 where the sample buffer SRAMs abut (section 9). Density was
+  checked at neither level.
 * Each level's SPEF covers its own nets. The tiles' parasitics are in the
   tile's SPEF, to be read once for each of ``u_tile0`` to ``u_tile3``.
   The slow and fast SPEFs hold the scaled capacitance only in their
@@ -538,9 +545,24 @@ The views leave out the following, which the chip must allow for.
 9. Open misses
 ==============
 
-The project's pending list is empty: no check of either level's sign-off
-and no check of the project's own is open (Release run at dfaf387,
-2026-12-24). The earlier release run at a19e14c left one capacitance pin
+One miss is open, in the base layers of every release: the sample buffer
+SRAMs stand in pairs back to back, one in N and one in FS with abutting
+outlines, and at the shared edge of each pair the two kit layouts bring
+their NWell within 0.01 um (NW.b, 0.62 um) and their Metal2 within 0.06 um
+(M2.b) of each other. The kit's main deck on the merged GDS of release 1.2
+counts 16 NW.b and 84 M2.b markers there, once per cell variant (Flattened
+DRC of the merged top, 2026-12-25); the same two SRAMs 2 um apart give
+none. Sign-off's DRC of the top takes the kit's SRAMs as black boxes and
+does not count these markers, so both releases give ``SIGNOFF PASS``; the
+project's pending list holds the one row for it, with the flattened DRC
+(``make drc-flat``) standing in, which fails. The chip's DRC of the merged
+layout will report the same markers. They can be mended only by a
+base-layer respin that parts each pair by at least 1.8 um (NW.b1), for
+which strip P2 has room (specification, section 10.1).
+
+No other check of either level's sign-off and no other check of the
+project's own is open (Release runs at dfaf387, 2026-12-24, and at 714f310,
+2026-12-25). The earlier release run at a19e14c left one capacitance pin
 of the top and two flat-timing figures open; the top's ECO stage closed
 them (ECO trials, 2026-12-24). The first sign-off of the top with spare
 cells left four capacitance pins and 39 slew pins open after the ECO's
@@ -681,7 +703,8 @@ layers of section 10.4 from the GDS of release 1.2. The block's outline,
 pins, abstract, supply connections and pin limits are unchanged. The chip
 must rerun its DRC and LVS with the GDS and netlists of release 1.2, and its
 metal fill on the changed layers over the tiles, since the block's GDS holds
-no fill.
+no fill. Its DRC will show the NW.b and M2.b markers at the abutted SRAM
+pairs of section 9, which release 1.2 keeps from release 1.1.
 
 10.8 Sign-off
 -------------
@@ -702,5 +725,10 @@ release 1.1.
 The release run from a clean clone at commit 96f9ba0 gave the same
 figures and ``SIGNOFF PASS`` at both levels, also with ``signoff run
 --release``, but its hand-off stopped on the commit name of the patched
-copy (runs, 2026-12-25-release-1.2). Release 1.2 is signed off once a clean
-run at a later commit passes every step.
+copy (runs, 2026-12-25-release-1.2). A clean run at commit 714f310 with an
+empty build folder, which rebuilt release 1.1 from the RTL, then passed
+every step with the same figures, and ``signoff run --release`` gave
+``SIGNOFF PASS`` at both levels (runs, 2026-12-25-release-1.2-signed):
+release 1.2 is signed off at 714f310. The flattened DRC, added after that
+run, fails on the abutted SRAM pairs that release 1.2 keeps from release
+1.1 (section 9).

@@ -461,6 +461,13 @@ D       delay tables           118.78 um   118.78 um   none
 S       south strip            20 um       20.16 um    none
 ======  =====================  ==========  ==========  ==================================
 
+The two buffers of a pair abut, the lower in N and the upper in FS. At the
+shared edge the kit's layouts then bring their NWell within 0.01 um and their
+Metal2 within 0.06 um of each other, which breaks the kit's rules NW.b and
+M2.b in the merged layout (integration notes, section 9). Releases 1.0 to 1.2
+keep this strip; a base-layer respin gives it 275.74 um, 1.8 um between the
+buffers of each pair (NW.b1), taken from strip P2.
+
 The feeder strip holds the port registers of ``adc_data`` and ``adc_valid``
 and the write and capture registers of lane 2t. Strip P1 holds the capture
 registers of lane 2t+1 and the tiles' read-address and sample wires. East of

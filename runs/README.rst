@@ -74,6 +74,9 @@ Date        Run                              Stage       WNS (ns)  TNS (ns)  Hol
 2026-12-24  bf_top, metal change (trial)     final       +0.057    0.00      +0.030    0         0      244,476
 2026-12-25  bf_tile, release 1.2 (96f9ba0)   final       +0.342    0.00      +0.056    0         0      235,578
 2026-12-25  bf_top, release 1.2 (96f9ba0)    final       +0.057    0.00      +0.030    0         0      244,476
+2026-12-25  bf_tile, release 1.2 (714f310)   final       +0.342    0.00      +0.056    0         0      235,578
+2026-12-25  bf_top, release 1.2 (714f310)    final       +0.057    0.00      +0.030    0         0      244,476
+2026-12-25  bf_top 1.2, flattened DRC       final       not run   not run   not run   not run   100    not recorded
 ==========  ===============================  ==========  ========  ========  ========  ========  =====  ============
 
 The last two bf_tile rows and the routed bf_top row give sign-off figures
@@ -107,4 +110,8 @@ The metal change of release 1.2 is in ``2026-12-24-eco-route.rst`` (the
 patch's trial routes, whose DRC column counts the router's markers) and
 ``2026-12-24-release-1.2-trial.rst`` (its run in the patched copy, with
 sign-off figures); its release run, whose hand-off failed, is in
-``2026-12-25-release-1.2.rst``.
+``2026-12-25-release-1.2.rst``, and the release run at ``714f310``, which
+signs it off, in ``2026-12-25-release-1.2-signed.rst``. The row "flattened
+DRC" is the kit's main deck on the merged GDS of the top
+(``2026-12-25-drc-flat.rst``), whose DRC column counts the markers at the
+abutted SRAM pairs; its timing columns were not run.

@@ -28,16 +28,27 @@ release 1.1, and every base layer of both levels and the top's own layout
 are those of release 1.1 (integration notes, section 10). It is built from
 the 1.1 databases in a patched copy of this repository: the RTL and tests
 here stay those of release 1.1, and the change to them is the patch in
-`eco/`. Its trial run in the patched copy gave `SIGNOFF PASS` at both levels
-(`runs/2026-12-24-release-1.2-trial.rst`). The release run from a clean clone at
-commit `96f9ba0` (`runs/2026-12-25-release-1.2.rst`) gave `SIGNOFF PASS` at
-both levels, and `signoff run --release` passed at both levels, but its
-hand-off failed on the commit name of the copy, which commit `5adcd3a`
-fixes. **Release 1.2 is not signed off** until a clean `make signoff` at
-`5adcd3a` or later passes every step.
+`eco/`. **Release 1.2 is signed off at commit `714f310`**
+(`runs/2026-12-25-release-1.2-signed.rst`): a clean clone with an empty
+build folder ran `make signoff`, which rebuilt release 1.1 from the RTL and
+then built, signed off and checked the change in its patched copy. Both
+levels gave `SIGNOFF PASS`, with `frozen` against release 1.1, `equiv`
+against the synthesis of the patched RTL and the 200-drop test on the final
+netlists among the checks; all 33 steps of the copy and both of the
+checkout passed, and `signoff run --release` gave `SIGNOFF PASS` at both
+levels. The flattened DRC of the merged top
+(`make drc-flat`), added after that run, fails on release 1.2, whose top
+keeps the floorplan of every release before it: the sample buffer SRAMs abut in pairs, and their NWell
+and Metal2 come too near each other at the shared edge. That is a fault of
+the base layers, which a metal change cannot mend (known weaknesses); it
+is listed in `signoff/pending` with a reason that starts with 'tool:',
+since sign-off's DRC takes the kit's SRAMs as black boxes and leaves those
+markers uncounted.
 
-The following table gives the figures of the change's trial run in the
-patched copy (`runs/2026-12-24-release-1.2-trial.rst`) against release 1.1.
+The following table gives the figures of the release run at `714f310`
+against release 1.1. They equal those of the change's trial run
+(`runs/2026-12-24-release-1.2-trial.rst`) and of the release run at
+`96f9ba0` (`runs/2026-12-25-release-1.2.rst`), whose hand-off failed.
 
 | Figure | bf_tile 1.1 | bf_tile 1.2 | bf_top 1.1 | bf_top 1.2 |
 |---|---|---|---|---|
@@ -57,8 +68,9 @@ folder, without recording, so that the hand-off manifests name the clean
 commit. **Both levels are signed off:** `bf_tile` and `bf_top` each give
 `SIGNOFF PASS`, and every check of the project's own passes, flat timing
 with its clock figures included. `signoff run --release` gives
-`SIGNOFF PASS` at both levels at the same commit. `signoff/pending` is
-empty. Release 1.1 changes no RTL. It adds to release 1.0:
+`SIGNOFF PASS` at both levels at the same commit. `signoff/pending` was
+empty at that commit; it now holds the one 'tool:' row of the flattened DRC
+(known weaknesses). Release 1.1 changes no RTL. It adds to release 1.0:
 
 * 20 clusters of spare cells at each level, 280 cells, for changes in the
   metal layers alone (specification, section 10.8), with their lists in the
@@ -169,10 +181,13 @@ flat timing of the top across its tiles with the clock figures
 against the hand-off's chain lists, the four-state simulation, the latency bound and tag order
 (`make latency`, `make latency-tag-bad`), the table-port order
 (`make table-meet`), the stricter antenna check of the merged GDS
-(`make antenna-strict`) and the floorplan targets of both levels
-(`make check-floorplan`, `make check-floorplan-top`), each with its bad
-input. It exits with 0 only when both levels say `SIGNOFF PASS` and every
-check passes. `SIGNOFF_BASE=1 make signoff` also signs off and checks the
+(`make antenna-strict`), the kit's DRC deck on the merged GDS with the
+tiles and SRAMs in place (`make drc-flat`) and the floorplan targets of
+both levels (`make check-floorplan`, `make check-floorplan-top`), each with
+its bad input. It exits with 0 only when both levels say `SIGNOFF PASS` and
+every check passes; `make drc-flat` fails on the abutted SRAM pairs of the
+base layers (known weaknesses), so it exits with 1 until a base-layer
+respin parts them. `SIGNOFF_BASE=1 make signoff` also signs off and checks the
 1.1 layouts, whose final DEFs the start check holds to those of the signed
 1.1 release. Release 1.1 alone is built by `make signoff` at its commit
 `dfaf387`, or here by the flow stages with the default `FLOW_FROM=rtl`. The release runs from a clean clone are recorded in
@@ -271,10 +286,26 @@ that they are not mistaken for results.
   spacing of the top's Metal5 to the straps, which are the tile's only
   Metal5, and of the top's wires to the tile's pins was therefore checked,
   and passed in the release run. The rest of the tile's metal, its vias,
-  wells and devices were not in that layout, so no rule between them and
-  the top's shapes was evaluated, and no DRC of the flattened layout has
-  been run. Density was checked at neither level, since the GDS holds no
-  fill.
+  wells and devices were not in that layout, so sign-off evaluated no rule
+  between them and the top's shapes. `make drc-flat` runs the kit's main
+  deck on the merged GDS, and found no marker in or beside the tiles
+  (`runs/2026-12-25-drc-flat.rst`). Density was checked at neither level,
+  since the GDS holds no fill.
+* The sample buffer SRAMs stand in pairs back to back (specification,
+  section 10.1), one in N and one in FS, their outlines abutting. At the
+  shared edge the two kit layouts bring their NWell within 0.01 um (rule
+  NW.b, 0.62 um) and their Metal2 within 0.06 um (M2.b) of each other, in
+  all four pairs. `make drc-flat` counts 16 NW.b and 84 M2.b markers (deep
+  mode, once per cell variant), and fails (`runs/2026-12-25-drc-flat.rst`);
+  two of the SRAMs 2 um apart give none. Sign-off's DRC of the top takes the
+  kit's SRAMs as black boxes and leaves these markers uncounted, although
+  its wells and back-end reports hold them (16 NW.b1, 2,092 M2.b in flat
+  mode), so its `drc` passes; `signoff/pending` lists this with a reason
+  that starts with 'tool:', and `make drc-flat` stands in. The fault is in
+  the base layers of releases 1.0, 1.1 and 1.2, and a metal change cannot
+  mend it. A base-layer respin must part each pair by at least 1.8 um (NW.b1
+  for NWells on different nets), which strip P2 can give (70.64 um in use,
+  60 um least) if nothing else moves.
 * Mutant survivors of the top in the last function run (the bars were
   met), none visible at the ports under legal stimulus: the write pointer not advancing
   at a line start, since a line reads only its own samples and the 13-cycle
