@@ -61,6 +61,15 @@ reports, 16 NW.b1 markers in ``wells.lyrdb`` and 2,092 M2.b markers, all at
 y = 1052.96 um, in ``back.lyrdb`` (flat mode), and counted none, since they
 lie inside the SRAMs' outlines.
 
+.. image:: bf_top-drc-flat.png
+
+The picture (``bf_top-drc-flat.png``, drawn by ``scripts/drc_picture.py``
+from this run's GDS and report) shows a window of 6 x 6 um at the east end
+of the first pair's shared edge (x = 447 to 453 um, y = 1050 to 1056 um):
+NWell in green, Metal2 in blue, the SRAM outlines in black, and the NW.b
+marker grown by 0.08 um in red, where the NWell strip of the lower SRAM
+ends 0.01 um short of the upper one's.
+
 Excerpt of ``summary.txt``::
 
    Counted markers: 100, the first 20 listed (place in the cell's own coordinates)
