@@ -137,7 +137,7 @@ of 15,000 and 13,000 cells.
 | `rtl/` | SystemVerilog of both levels, one module per file |
 | `tb/` | self-checking testbench of `bf_top` |
 | `model/` | bit-exact reference model in sample time, with its tests |
-| `tests/` | `gen_cases.py` and the generated cases in `tests/cases/` |
+| `tests/` | `gen_cases.py` and the generated cases in `tests/cases/`, the four-state bench, and the bad inputs of the strict antenna check and the flattened DRC |
 | `flow/` | Tcl library, per-block settings, floorplan, grid, clock and constraints by mode |
 | `designs/`, `signoff/` | design descriptions, sign-off configurations, the specification's limits and the open items |
 | `doc/` | specification (with floorplan), interface, design review, integration notes |
