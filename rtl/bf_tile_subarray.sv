@@ -16,16 +16,16 @@ module bf_tile_subarray (
   output logic [1:0]         sum_sub
 );
 
-  // Half-up rounding by 16 with saturation to 16 bits
+  // Half-up rounding by 16, symmetric saturation
   function automatic logic [15:0] scaled(input logic signed [21:0] sum);
     logic signed [17:0] rounded;
     rounded = 18'((sum + 22'sd8) >>> 4);
-    if (rounded[17:15] == 3'b000 || rounded[17:15] == 3'b111) begin
-      return rounded[15:0];
-    end else if (rounded[17]) begin
-      return 16'h8000;
-    end else begin
+    if (rounded > 18'sd32767) begin
       return 16'h7FFF;
+    end else if (rounded < -18'sd32767) begin
+      return 16'h8001;
+    end else begin
+      return rounded[15:0];
     end
   endfunction
 
