@@ -9,7 +9,7 @@ TILES = 4
 HISTORY = 8
 PERIOD_LIMIT = 65535
 ACCUMULATOR_MASK = (1 << 20) - 1
-SUM_MIN = -32768
+SUM_MIN = -32767
 SUM_MAX = 32767
 
 QUARTER_WAVE = [math.floor(511 * math.sin(math.pi * i / 128) + 0.5) for i in range(65)]

@@ -29,6 +29,10 @@ def wrapping_saturate(value):
     return signed(value, 16)
 
 
+def asymmetric_saturate(value):
+    return max(-32768, min(32767, value))
+
+
 def round_half_away(total):
     magnitude = (abs(total) + 8) >> 4
     return magnitude if total >= 0 else -magnitude
@@ -192,7 +196,7 @@ def test_subarray_coherent_gain(monkeypatch, variant):
 # Saturation at full scale
 # ----------------------------------------------------------------------------
 
-@variants(wrapping=("saturate", wrapping_saturate))
+@variants(wrapping=("saturate", wrapping_saturate), asymmetric=("saturate", asymmetric_saturate))
 def test_saturation(monkeypatch, variant):
     def body():
         tables = empty_tables()
@@ -205,9 +209,9 @@ def test_saturation(monkeypatch, variant):
         sums = line_sums(ELEMENTS, tables, NO_ZONES, constant_line(1, samples))
         values = {tag: (i, q) for tag, i, q in sums}
         assert values[0] == (32767, 0)
-        assert values[1] == (-32768, 0)
+        assert values[1] == (-32767, 0)
         assert values[2] == (0, 32767)
-        assert values[3] == (0, -32768)
+        assert values[3] == (0, -32767)
         assert values[4] == (4056, 0)
         assert bf_model.round_half_up(16 * 127 * 511) == 64897
 
@@ -227,6 +231,40 @@ def test_saturation_after_rotation(monkeypatch, variant):
         sums = line_sums(ELEMENTS, tables, NO_ZONES, constant_line(1, samples))
         values = {tag: (i, q) for tag, i, q in sums}
         assert values[2 << 2 | 1] == (32767, 32767)
+
+    check(monkeypatch, variant, body)
+
+
+def split(total):
+    # Sixteen sample components of at most 128 in magnitude that add up to total
+    parts = []
+    for _ in range(16):
+        part = max(-128, min(127, total - sum(parts)))
+        parts.append(part)
+    assert sum(parts) == total
+    return parts
+
+
+# A sum of I of -1026 at p = 0 rounds to -32768, which fits 16 bits but is
+# still raised to -32767.
+@variants(asymmetric=("saturate", asymmetric_saturate), wrapping=("saturate", wrapping_saturate))
+def test_saturation_in_range_minimum(monkeypatch, variant):
+    def body():
+        assert bf_model.round_half_up(511 * -1026) == -32768
+        assert bf_model.round_half_up(511 * -1025) == -32736
+        tables = empty_tables()
+        samples = {}
+        patterns = [(-1026, 0), (0, -1026), (-1026, -1026), (-1025, 1026)]
+        for subarray, (total_i, total_q) in enumerate(patterns):
+            for index, (part_i, part_q) in enumerate(zip(split(total_i), split(total_q))):
+                samples[element_place(3, subarray, index)] = (part_i, part_q)
+        sums = line_sums(ELEMENTS, tables, NO_ZONES, constant_line(1, samples))
+        values = {tag: (i, q) for tag, i, q in sums}
+        assert values[3 << 2 | 0] == (-32767, 0)
+        assert values[3 << 2 | 1] == (0, -32767)
+        assert values[3 << 2 | 2] == (-32767, -32767)
+        assert values[3 << 2 | 3] == (-32736, 32767)
+        assert all(-32767 <= value <= 32767 for tag, i, q in sums for value in (i, q))
 
     check(monkeypatch, variant, body)
 

@@ -661,6 +661,19 @@ module bf_tb;
     end
   end
 
+  // No output word at -32768
+  logic out_reset_seen;
+
+  // Outputs are judged from the edge after the first one with rst_n low,
+  // because until then a random start state may show any word.
+  always @(posedge clk) begin
+    if (out_reset_seen && out_valid === 1'b1 &&
+        (out_iq[31:16] === 16'h8000 || out_iq[15:0] === 16'h8000))
+      fail($sformatf("output word at -32768: %s", sum_text(out_tag, out_iq)));
+    if (rst_n === 1'b0)
+      out_reset_seen = 1'b1;
+  end
+
   // ==========================================================================
   // AXI4-Lite master
   // ==========================================================================
@@ -2102,15 +2115,30 @@ module bf_tb;
 
   task automatic run_saturate();
     int rails;
+    int i_top;
+    int i_bottom;
+    int q_top;
+    int q_bottom;
+
     play_all_lines("saturate");
-    rails = 0;
-    for (int k = 0; k < int'(meta[3]); k++)
-      if (sums[k][31:16] == 16'h7FFF || sums[k][31:16] == 16'h8000 ||
-          sums[k][15:0] == 16'h7FFF || sums[k][15:0] == 16'h8000)
+    rails    = 0;
+    i_top    = 0;
+    i_bottom = 0;
+    q_top    = 0;
+    q_bottom = 0;
+    for (int k = 0; k < int'(meta[3]); k++) begin
+      i_top    = i_top + int'(sums[k][31:16] == 16'h7FFF);
+      i_bottom = i_bottom + int'(sums[k][31:16] == 16'h8001);
+      q_top    = q_top + int'(sums[k][15:0] == 16'h7FFF);
+      q_bottom = q_bottom + int'(sums[k][15:0] == 16'h8001);
+      if (sums[k][31:16] == 16'h7FFF || sums[k][31:16] == 16'h8001 ||
+          sums[k][15:0] == 16'h7FFF || sums[k][15:0] == 16'h8001)
         rails = rails + 1;
-    $display("saturate: %0d of %0d sums at a rail", rails, meta[3]);
-    if (rails == 0)
-      fail("the saturate case reaches no rail");
+    end
+    $display("saturate: %0d of %0d sums at a rail (I %0d at 32767, %0d at -32767; Q %0d, %0d)",
+             rails, meta[3], i_top, i_bottom, q_top, q_bottom);
+    if (i_top == 0 || i_bottom == 0 || q_top == 0 || q_bottom == 0)
+      fail("the saturate case misses a rail of I or Q");
   endtask
 
   // Each sum against the coherent gain of its 16 elements: |sum| is
@@ -2297,6 +2325,7 @@ module bf_tb;
     hold_iq            = '0;
     hold_tag           = '0;
     purge_at           = -1;
+    out_reset_seen     = 1'b0;
     expected_total     = 0;
     sums_matched       = 0;
     sums_cut           = 0;

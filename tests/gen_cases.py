@@ -13,7 +13,8 @@ ROOT = Path(__file__).resolve().parent.parent
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(ROOT / "model"))
 
-from bf_model import adc_word, empty_tables, line_sums, set_table_value  # noqa: E402
+from bf_model import (Beamformer, adc_word, empty_tables, line_sums, round_half_up,  # noqa: E402
+                      saturate, set_table_value)
 
 CASES = ROOT / "tests" / "cases"
 
@@ -47,6 +48,8 @@ def sum_word(tag, i, q):
 
 def write_case(case, elements, tables, zones, lines, gates_open=False):
     sums = [line_sums(elements, tables, zones, line, gates_open) for line in lines]
+    require(all(-32768 not in (i, q) for expected in sums for tag, i, q in expected),
+            f"{case}: an output word is -32768")
     directory = CASES / case
     directory.mkdir(parents=True, exist_ok=True)
 
@@ -64,6 +67,17 @@ def write_case(case, elements, tables, zones, lines, gates_open=False):
 def require(condition, message):
     if not condition:
         sys.exit(f"gen_cases.py: {message}")
+
+
+def rounded_sums(elements, tables, zones, line):
+    # (I, Q) of each sum of the line after rounding, before saturation
+    block = Beamformer(elements, tables, zones)
+    block.line_start()
+    rounded = []
+    for word in line:
+        if block.step(word):
+            rounded.extend((round_half_up(i), round_half_up(q)) for i, q in block.sums)
+    return rounded
 
 
 # ----------------------------------------------------------------------------
@@ -187,11 +201,19 @@ def saturate_case(elements):
         lines.append([adc_word([samples[lane, slot] for lane in range(8)])
                       for _ in range(periods) for slot in range(slots)])
 
-    sums = [value for line in write_case("saturate", elements, tables, [1, 2, 3, 4, 5, 6], lines)
-            for value in line]
-    for limit in (32767, -32768):
+    zones = [1, 2, 3, 4, 5, 6]
+    sums = [value for line in write_case("saturate", elements, tables, zones, lines) for value in line]
+    for limit in (32767, -32767):
         require(any(i == limit for tag, i, q in sums), f"saturate: no I at {limit}")
         require(any(q == limit for tag, i, q in sums), f"saturate: no Q at {limit}")
+
+    # Both I and Q must reach -32768 exactly after rounding, and below it
+    rounded = [value for line in lines for value in rounded_sums(elements, tables, zones, line)]
+    require([(saturate(i), saturate(q)) for i, q in rounded] == [(i, q) for tag, i, q in sums],
+            "saturate: the rounded sums do not give the case sums")
+    for part, name in ((0, "I"), (1, "Q")):
+        require(any(value[part] == -32768 for value in rounded), f"saturate: no {name} rounds to -32768")
+        require(any(value[part] < -32768 for value in rounded), f"saturate: no {name} below -32768")
 
 
 # ----------------------------------------------------------------------------
