@@ -2,7 +2,7 @@
 # drc.mk   The kit's DRC deck on the merged top GDS
 # ============================================================================
 
-.PHONY: drc-flat drc-flat-bad
+.PHONY: drc-flat drc-flat-bad drc-extra drc-extra-signoff
 
 DRC_FLAT_CPUS ?= 8-11
 PYTHON_EXE    ?= python3
@@ -12,6 +12,23 @@ export DRC_FLAT_CPUS
 # boxes. This one reads the merged GDS of the top.
 drc-flat:
 	@bash $(ROOT)/scripts/drc_flat.sh $(call work,bf_top)/final.gds bf_top $(BUILD)/checks/drc_flat
+
+# The kit's extra rules on the merged top GDS, in the same way. They run
+# once on a release candidate, in the background, and take over an hour.
+drc-extra:
+	@DRC_FLAT_DECK=extra DRC_FLAT_TIMEOUT=$${DRC_FLAT_TIMEOUT:-14400} \
+	    bash $(ROOT)/scripts/drc_flat.sh $(call work,bf_top)/final.gds bf_top $(BUILD)/checks/drc_extra
+
+# Sign-off's DRC of both levels with the kit's extra rules, each into a
+# folder of its own
+drc-extra-signoff:
+	@for level in bf_tile bf_top; do
+	    log=$(ROOT)/build/signoff_extra/$$level.log
+	    mkdir -p $(ROOT)/build/signoff_extra
+	    taskset -c $(DRC_FLAT_CPUS) signoff run signoff/$${level}_extra.toml --only drc -j 4 \
+	        --out $(ROOT)/build/signoff_extra/$$level 2>&1 | tee $$log
+	    tail -n 1 $$log | grep -Eq '^SIGNOFF (PASS|PARTIAL)'
+	done
 
 # The kit's table SRAM alone must pass, its own markers listed and not
 # counted; two sample buffer SRAMs abutted in N and FS, as the top places

@@ -574,6 +574,15 @@ proc buffer_after {iterm name} {
     return $inst
 }
 
+# The routing above lengthened nets that the repair before it had timed on
+# shorter wires: in release 1.1 the worst setup path of the top fell from
+# +0.456 to +0.057 ns, on reg_clk from u_regs.access_address[2] through
+# buffers of size 1 and 2 to a delay table's read data, and no later step
+# repaired setup. The first routed round therefore repairs setup on the
+# extracted routed wires, to the flow's setup margin (SETUP_SLACK_MARGIN),
+# and reports the three worst paths before it (5_4_eco_routed_setup.rpt).
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+
 for {set round 1} {$round <= 3} {incr round} {
     set routed_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
     set routed_spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
@@ -619,9 +628,15 @@ for {set round 1} {$round <= 3} {incr round} {
         dict set drivers [$net getName] [list $driver "slew at $pin_name"]
     }
     set hold_slack [sta::worst_slack_cmd min]
-    puts [format "eco: routed round %d, %d drivers over a limit, worst hold slack %.3f ns" \
-        $round [dict size $drivers] $hold_slack]
-    if {![dict size $drivers] && $hold_slack >= 0} {
+    set setup_slack [sta::worst_slack_cmd max]
+    puts [format "eco: routed round %d, %d drivers over a limit, worst setup slack %.3f ns, worst hold slack %.3f ns" \
+        $round [dict size $drivers] $setup_slack $hold_slack]
+    if {$round == 1} {
+        report_checks -path_delay max -group_path_count 3 -format full_clock_expanded \
+            -fields {slew cap fanout} -digits 3 > $::env(REPORTS_DIR)/5_4_eco_routed_setup.rpt
+    }
+    set setup_repair [expr {$round == 1 && $setup_slack < $setup_margin}]
+    if {![dict size $drivers] && $hold_slack >= 0 && !$setup_repair} {
         break
     }
 
@@ -657,6 +672,11 @@ for {set round 1} {$round <= 3} {incr round} {
             lappend resized $inst
         }
     }
+    if {$setup_repair} {
+        repair_timing -setup -setup_margin $setup_margin
+        puts [format "eco: routed round %d, setup repair to %.3f ns" $round [sta::worst_slack_cmd max]]
+        set hold_slack [sta::worst_slack_cmd min]
+    }
     if {$hold_slack < 0} {
         repair_timing -hold -hold_margin 0.03
     }
@@ -664,8 +684,9 @@ for {set round 1} {$round <= 3} {incr round} {
     # Only the new and resized cells move in legalization.
     set locked {}
     foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $resized &&
-            [dict exists $before [$inst getName]]} {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $resized && [dict exists $before $name] &&
+            [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
