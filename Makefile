@@ -125,40 +125,32 @@ $(route_targets): route-%: cts-%
 	$(call end,route)
 
 # ============================================================================
-# Metal change on the released databases
+# Start DEFs of release 1.2
 # ============================================================================
 
-# Release 1.2 changes the tile in the metal layers alone (eco/). The RTL and
-# scripts here stay those of release 1.1, so the flow above rebuilds its
-# databases. The change is built in a copy of the repository with the
-# patches of eco/ applied, whose make runs with FLOW_FROM=start: each level
-# starts from this build's final DEF, checked against the sha256 of release
-# 1.1, the tile gets its patch on the spare cells, and the top keeps its 1.1
-# layout around the patched tile.
-export FLOW_FROM ?= rtl
-ECO_SRC    := $(abspath $(ROOT)/..)/$(notdir $(ROOT))-eco
-START_FROM ?= $(BUILD)/flow
-
+# Release 1.3 keeps the outline, pins and pin order of release 1.2 at both
+# levels. Each level's final DEF of release 1.2 is committed in start/
+# (gzip), with its sha256 in start/start.sha256. It is unpacked into
+# BUILD/start/ and checked there; sign-off's [frozen] compares each level's
+# layout with it, and the top's floorplan takes its signal pins from the
+# committed file.
 start_targets := $(addprefix start-,$(BLOCKS))
-.PHONY: $(start_targets) start-check-bad eco-src eco-signoff eco-handoff eco-cases-check \
-    eco-splice-bad eco-route-bad
+.PHONY: $(start_targets) start-check-bad
 
-# start_check: a start file against the release's sha256
-start_check = bash $(ROOT)/scripts/start_check.sh $(ROOT)/eco/start.sha256
+# start_check: a start file against the committed sha256
+start_check = bash $(ROOT)/scripts/start_check.sh $(ROOT)/start/start.sha256
 
 $(start_targets): start-%:
-	@$(call begin,start,$(START_FROM))
-	mkdir -p $(call work,$*)/start
-	cp $(START_FROM)/$*/results/ihp-sg13g2/$*/base/6_final.def $(call work,$*)/start/$*.def
-	$(start_check) $(call work,$*)/start/$*.def
-	$(call end,start)
+	@mkdir -p $(BUILD)/start
+	gzip -dc $(ROOT)/start/$*.def.gz > $(BUILD)/start/$*.def
+	$(start_check) $(BUILD)/start/$*.def
 
 # One placement of a copy of the tile's start DEF is moved. The target
 # passes only when the check fails and names that file.
 start-check-bad: start-bf_tile
-	@bad=$(call work,bf_tile)/start/bad
+	@bad=$(BUILD)/start/bad
 	mkdir -p $$bad
-	sed '0,/( [0-9]* [0-9]* ) N ;/s//( 5 5 ) N ;/' $(call work,bf_tile)/start/bf_tile.def > $$bad/bf_tile.def
+	sed '0,/( [0-9]* [0-9]* ) N ;/s//( 5 5 ) N ;/' $(BUILD)/start/bf_tile.def > $$bad/bf_tile.def
 	if $(start_check) $$bad/bf_tile.def > $$bad/check.log 2>&1; then
 	    cat $$bad/check.log
 	    echo "start-check-bad: the check passed a changed start DEF"
@@ -167,125 +159,14 @@ start-check-bad: start-bf_tile
 	grep -E '^START FAIL: bf_tile.def ' $$bad/check.log
 	echo "start-check-bad: the changed start DEF was reported"
 
-# The copy holds the committed files of this checkout with eco/*.patch
-# applied, and has a build folder of its own. It lies beside the checkout,
-# so that sign-off finds the same surroundings for both.
-eco-src:
-	@case "$(ECO_SRC)" in *-eco) ;; *) echo "eco-src: unexpected copy folder $(ECO_SRC)"; exit 1;; esac
-	mkdir -p $(ECO_SRC)
-	find $(ECO_SRC) -mindepth 1 -maxdepth 1 ! -name build -exec rm -rf {} +
-	git -C $(ROOT) ls-files -z | rsync -a --from0 --files-from=- $(ROOT)/ $(ECO_SRC)/
-	for patch in $(sort $(wildcard $(ROOT)/eco/*.patch)); do
-	    patch -p1 -s -d $(ECO_SRC) < $$patch
-	done
-	mkdir -p $(ECO_SRC)/build
-	commit=$$(git -C $(ROOT) rev-parse HEAD)
-	[ -z "$$(git -C $(ROOT) status --porcelain)" ] || commit=$$commit-dirty
-	echo "$$commit+$$(cd $(ROOT)/eco && ls *.patch | paste -sd+ -)" > $(ECO_SRC)/build/eco_commit.txt
-	echo "eco-src: $(ECO_SRC) at $$(cat $(ECO_SRC)/build/eco_commit.txt)"
-
-# The change's layout, sign-off and checks, from this build's databases
-eco-signoff: eco-src
-	@cd $(ECO_SRC) && env -u BUILD FLOW_FROM=start START_FROM=$(START_FROM) SIGNOFF_ECO=1 \
-	    bash scripts/signoff.sh
-
-# The patched cases must equal the ones that the patched generator writes.
-eco-cases-check: eco-src
-	@cd $(ECO_SRC)
-	rm -rf build/cases_patched
-	cp -r tests/cases build/cases_patched
-	python3 tests/gen_cases.py
-	diff -r build/cases_patched tests/cases
-
-eco-handoff: eco-src
-	@cd $(ECO_SRC) && env -u BUILD FLOW_FROM=start START_FROM=$(START_FROM) \
-	    $(MAKE) --no-print-directory handoff
-
-# start_db: a DEF read with the level's LEFs into the finish stage's database
-start_db = export START_DEF=$(1); $(call orfs,$(2),run RUN_SCRIPT=$(ROOT)/flow/lib/start_db.tcl RUN_LOG_NAME_STEM=6_0_start)
-
-ifeq ($(FLOW_FROM),start)
-
-final-bf_tile: start-bf_tile synth-bf_tile
-final-bf_top: start-bf_top synth-bf_top views-bf_tile
-
-# The tile's patch: spare cells rewired in the start database, the changed
-# nets routed around the held wiring, and their wires spliced into the DEF
-final-bf_tile: final-%:
-	@$(call begin,final,$(FLOW_FROM))
-	eco=$(call work,bf_tile)/eco
-	mkdir -p $$eco
-	platform=$$($(call orfs_value,bf_tile,PLATFORM_DIR))
-	env -C $$eco PLATFORM_DIR=$$platform ECO_START=$(call work,bf_tile)/start/bf_tile.def \
-	    ECO_NETS=$$eco/nets.txt ECO_USED=$$eco/used.txt ECO_PATCHED=$$eco/patched.def \
-	    taskset -c $(CPUS_bf_tile) openroad -no_init -exit -threads $(CORES_bf_tile) \
-	    $(ROOT)/flow/bf_tile/patch.tcl 2>&1 | tee $$eco/patch.log
-	env -C $$eco PLATFORM_DIR=$$platform ECO_PATCHED=$$eco/patched.def ECO_NETS=$$eco/nets.txt \
-	    ECO_ROUTED=$$eco/routed.def ECO_DRC=$$eco/route_drc.rpt ECO_THREADS=$(CORES_bf_tile) \
-	    taskset -c $(CPUS_bf_tile) openroad -python -no_init -exit -threads $(CORES_bf_tile) \
-	    $(ROOT)/flow/lib/eco_route.py 2>&1 | tee $$eco/route.log
-	python3 $(ROOT)/flow/lib/def_splice.py $$eco/patched.def $$eco/routed.def $$eco/nets.txt $$eco/eco.def
-	python3 $(ROOT)/flow/lib/eco_lengths.py $(call work,bf_tile)/start/bf_tile.def $$eco/eco.def \
-	    $$eco/nets.txt $$eco/used.txt $$eco/lengths.txt
-	$(call start_db,$$eco/eco.def,bf_tile)
-	$(call orfs,bf_tile,do-6_report do-gds)
-	cp $(call results,bf_tile)/6_final.odb $(call work,bf_tile)/final.odb
-	cp $(call results,bf_tile)/6_final.gds $(call work,bf_tile)/final.gds
-	cp $(call results,bf_tile)/6_final.v $(call work,bf_tile)/final.v
-	$(call end,final)
-
-# The wiring of one rerouted net is cut from a copy of the router's DEF. The
-# target passes only when the splice fails and names that net.
-eco-splice-bad: final-bf_tile
-	@eco=$(call work,bf_tile)/eco
-	mkdir -p $$eco/bad
-	awk '$$1 == "-" && $$2 == "eco_q_d0" {cut = 1} \
-	    cut && /ROUTED|NEW/ {if (/;$$/) {print "      ;"; cut = 0} next} \
-	    cut && /;$$/ {cut = 0} {print}' $$eco/routed.def > $$eco/bad/routed.def
-	if python3 $(ROOT)/flow/lib/def_splice.py $$eco/patched.def $$eco/bad/routed.def $$eco/nets.txt \
-	    $$eco/bad/eco.def > $$eco/bad/splice.log 2>&1; then
-	    cat $$eco/bad/splice.log
-	    echo "eco-splice-bad: the splice passed a net without wiring"
-	    exit 1
-	fi
-	grep -E '^def_splice: net eco_q_d0 has no wiring' $$eco/bad/splice.log
-	echo "eco-splice-bad: the net without wiring was reported"
-
-# The router stops after its first pass, which leaves violations. The
-# target passes only when the routing step then fails.
-eco-route-bad: final-bf_tile
-	@eco=$(call work,bf_tile)/eco
-	mkdir -p $$eco/bad
-	platform=$$($(call orfs_value,bf_tile,PLATFORM_DIR))
-	if env -C $$eco/bad PLATFORM_DIR=$$platform ECO_PATCHED=$$eco/patched.def ECO_NETS=$$eco/nets.txt \
-	    ECO_ROUTED=$$eco/bad/routed.def ECO_DRC=$$eco/bad/route_drc.rpt ECO_ITERATIONS=1 \
-	    ECO_THREADS=$(CORES_bf_tile) taskset -c $(CPUS_bf_tile) \
-	    openroad -python -no_init -exit -threads $(CORES_bf_tile) $(ROOT)/flow/lib/eco_route.py \
-	    > $$eco/bad/route.log 2>&1; then
-	    tail -3 $$eco/bad/route.log
-	    echo "eco-route-bad: the routing step passed with violations left"
-	    exit 1
-	fi
-	grep -E '^eco_route: [1-9][0-9]* violations after detailed routing' $$eco/bad/route.log
-	echo "eco-route-bad: the violations were reported"
-
-# The top's 1.1 layout, read with the patched tile's abstract, and its GDS
-# merged with the patched tile's
-final-bf_top: final-%:
-	@$(call begin,final,$(FLOW_FROM))
-	$(call start_db,$(call work,bf_top)/start/bf_top.def,bf_top)
-	$(call orfs,bf_top,do-6_report do-gds)
-	cp $(call results,bf_top)/6_final.odb $(call work,bf_top)/final.odb
-	cp $(call results,bf_top)/6_final.gds $(call work,bf_top)/final.gds
-	cp $(call results,bf_top)/6_final.v $(call work,bf_top)/final.v
-	$(call end,final)
-
-else
+# ============================================================================
+# Final stage
+# ============================================================================
 
 # A level's ECO stage (flow/BLOCK/eco.tcl) reads the routed database before
 # fill and writes 5_route.odb, which the finish stage reads.
 $(final_targets): final-%: route-%
-	@$(call begin,final,$(FLOW_FROM))
+	@$(call begin,final,rtl)
 	if [ -f $(ROOT)/flow/$*/eco.tcl ]; then
 	    $(call orfs,$*,run RUN_SCRIPT=$(ROOT)/flow/$*/eco.tcl RUN_LOG_NAME_STEM=5_4_eco)
 	fi
@@ -295,7 +176,6 @@ $(final_targets): final-%: route-%
 	cp $(call results,$*)/6_final.v $(call work,$*)/final.v
 	$(call end,final)
 
-endif
 
 # ============================================================================
 # Views for the top
@@ -328,23 +208,13 @@ $(views_targets): views-%: $(VIEWS_FROM)-%
 ci-flow: place-bf_tile
 	@$(call check_floorplan,bf_tile)
 
-# The floorplan checks read the placed database of the flow from the RTL,
-# and the final database of the release from the 1.1 databases, whose
-# floorplan's cell counts come with them.
-ifeq ($(FLOW_FROM),start)
-FLOORPLAN_DB    := final.odb
-FLOORPLAN_CELLS := $(START_FROM)/bf_tile/floorplan_cells.txt
-FLOORPLAN_USED  := $(call work,bf_tile)/eco/used.txt
-else
 FLOORPLAN_DB    := placed.odb
 FLOORPLAN_CELLS := $(call work,bf_tile)/floorplan_cells.txt
-FLOORPLAN_USED  :=
-endif
 
 # $(call check_floorplan,BLOCK): the floorplan check on a placed level
 check_floorplan = CHECK_ROOT=$(ROOT) CHECK_BLOCK=$(1) \
     CHECK_DB=$(call work,$(1))/$(FLOORPLAN_DB) \
-    CHECK_CELLS=$(FLOORPLAN_CELLS) CHECK_USED=$(FLOORPLAN_USED) \
+    CHECK_CELLS=$(FLOORPLAN_CELLS) \
     openroad -no_init -exit $(ROOT)/scripts/check_floorplan.tcl
 
 check-floorplan:
@@ -409,7 +279,6 @@ include $(ROOT)/scripts/targets.mk
 include $(ROOT)/scripts/flat_timing.mk
 include $(ROOT)/scripts/handoff.mk
 include $(ROOT)/scripts/antenna.mk
-include $(ROOT)/scripts/masks.mk
 include $(ROOT)/scripts/drc.mk
 
 # ============================================================================
@@ -432,13 +301,9 @@ help:
 	@echo "  handoff   GDS, LEF, Liberty, netlists, SPEF, SDC, chain and spare lists in BUILD/handoff/"
 	@echo "  handoff-timing-bad   the hand-off timing check on an SDC with one budget removed"
 	@echo "  spare-list-bad liberty-limits-bad scan-chains-bad   hand-off rules on a bad input"
-	@echo "Metal change of release 1.2 (eco/), in a patched copy beside this checkout ($(notdir $(ECO_SRC))):"
-	@echo "  eco-src          the copy, with eco/*.patch applied"
-	@echo "  eco-signoff      its layout from this build's databases, sign-off and checks"
-	@echo "  eco-handoff      its hand-off in $(notdir $(ECO_SRC))/build/handoff/"
-	@echo "  eco-cases-check  the patched cases against the patched generator"
-	@echo "  In the copy (FLOW_FROM=start): start-BLOCK start-check-bad eco-splice-bad"
-	@echo "  eco-route-bad mask-compare mask-compare-bad; START_FROM is the base build's flow folder."
+	@echo "Start DEFs of release 1.2 (start/), which sign-off's [frozen] reads:"
+	@echo "  start-BLOCK      the level's DEF unpacked into BUILD/start/ and checked against its sha256"
+	@echo "  start-check-bad  the check on a changed copy"
 	@echo "Outputs under BUILD/flow/BLOCK/:"
 	@echo "  synth.v placed.odb final.odb final.gds final.v views/"
 	@echo "BUILD is the build folder ($(BUILD)), from 'make BUILD=DIR' or the environment."

@@ -80,7 +80,7 @@ is presented one cycle before it belongs to the previous line.
 Each cycle with ``out_valid`` = 1 presents one subarray sum. ``out_iq[31:16]``
 is I and ``out_iq[15:0]`` is Q, both 16-bit two's complement in the range
 -32767 to 32767 (specification section 5.3), so the word 0x8000 is never
-presented. Release 1.1 presents -32768 for a sum at or below it.
+presented. Releases 1.0 and 1.1 present -32768 for a sum at or below it.
 ``out_tag[3:2]`` is the tile t and ``out_tag[1:0]`` the subarray j, so the
 16 elements are slots 8j to 8j+7 of lanes 2t and 2t+1. The output has no
 backpressure. While ``out_valid`` = 0, ``out_iq`` and ``out_tag`` keep the

@@ -271,11 +271,10 @@ symmetric because -32768 has no positive counterpart, so a 16-bit negation
 or conjugation of the output (I - jQ) would overflow on it, as would
 I^2 + Q^2 in a signed 32-bit word.
 
-The symmetric range applies from release 1.2, which makes it as a change of
+The symmetric range applies from release 1.2, which made it as a change of
 the tile's metal layers on the spare cells of release 1.1 (integration notes,
-section 10). Release 1.1 saturates to -32768 to 32767. The RTL, model and
-tests of release 1.1 stay in the repository, and the change to them is the
-patch in ``eco/``.
+section 10). Releases 1.0 and 1.1 saturate to -32768 to 32767. From release
+1.3 the RTL, model and tests carry the symmetric range as the design.
 
 A coherent full-scale subarray (all I = 127 at p = 0) gives 64,897 before
 saturation, so the saturation is reachable, while one full-scale element
@@ -453,20 +452,29 @@ between the ten SRAMs failed global route on this kit.
 Strip   Contents               Least       In use      Pins that face it
 ======  =====================  ==========  ==========  ==================================
 N       feeder strip           60 um       60.04 um    lane 2t buffers, ADC pins
-B       sample-buffer pairs    273.94 um   273.94 um   none (two buffers back to back)
+B       sample-buffer pairs    276.04 um   276.04 um   none (two buffers back to back)
 P1      buffer to tile         60 um       60.06 um    lane 2t+1 buffers, tile north edge
 T       tile row               h_t         646.38 um   none
-P2      tile to table          60 um       70.64 um    delay tables, tile south edge
+P2      tile to table          60 um       68.54 um    delay tables, tile south edge
 D       delay tables           118.78 um   118.78 um   none
 S       south strip            20 um       20.16 um    none
 ======  =====================  ==========  ==========  ==================================
 
-The two buffers of a pair abut, the lower in N and the upper in FS. At the
-shared edge the kit's layouts then bring their NWell within 0.01 um and their
-Metal2 within 0.06 um of each other, which breaks the kit's rules NW.b and
-M2.b in the merged layout (integration notes, section 9). Releases 1.0 to 1.2
-keep this strip; a base-layer respin gives it 275.74 um, 1.8 um between the
-buffers of each pair (NW.b1), taken from strip P2.
+The two buffers of a pair stand 2.10 um apart, the lower in N and the upper
+in FS, with their supply-only edges facing. Where they abut, as in releases
+1.0 to 1.2, the kit's layouts bring their NWells within 0.01 um and their
+Metal2 within 0.06 um of each other at the shared edge, which breaks the
+kit's rules NW.b and M2.b in the merged layout. The gap is set by NW.b1,
+the least PWell width between NWells on different nets (1.80 um), because
+some NWells of the kit's layout reach the shared edge. It is rounded up to
+the 0.42 um track pitch of the horizontal layers, so that the lower buffers
+and the tiles move by whole tracks and keep their pin-to-track alignment.
+It also clears M2.b (0.21 um) and the wide-metal spacing (0.60 um), the
+other rules that apply between the two layouts at that edge. The 2.10 um
+come from strip P2: the tiles, strip P1 and the lower buffers move 2.10 um
+south, and the upper buffers and the feeder strip keep their places. No two macros of the top, SRAMs and tiles alike,
+stand closer than 1.80 um; the floorplan script stops on a closer pair, and
+the floorplan check judges it again on the placed top.
 
 The feeder strip holds the port registers of ``adc_data`` and ``adc_valid``
 and the write and capture registers of lane 2t. Strip P1 holds the capture
@@ -491,7 +499,7 @@ at the west and east edges:
 The height follows from the least stack of section 10.1, with the tile
 height h_t:
 
-   H_stack = 60 + 2 x 136.97 + 60 + h_t + 60 + 118.78 + 20 = 592.72 um + h_t
+   H_stack = 60 + 2 x 136.97 + 2.10 + 60 + h_t + 60 + 118.78 + 20 = 594.82 um + h_t
 
 The outline is 2:1, so its height is the larger of W_row / 2 and H_stack,
 plus at least 5 um for the placement grid, rounded up to a whole 10 um. The
@@ -500,7 +508,7 @@ adds 4.80 um at its west and east edges and 3.78 um at its south and north
 edges. The smallest outline for a given tile area is reached when the tile
 aspect makes both rules give the same height:
 
-   2 (592.72 um + h_t) = 4 w_t + 160 um
+   2 (594.82 um + h_t) = 4 w_t + 160 um
 
 The tile's cell area is taken from the floorplan database, after scan
 replacement and with the tie cells that every flop without reset needs on
@@ -522,8 +530,8 @@ Tile outline (um)   616.32 x 718.20  579.36 x 646.38  555.0 x 597.3
 Core utilization    58.0%            58.0%            58.0%
 W_row               2,625.28 um      2,477.44 um      2,380.0 um
 W_row / 2           1,312.64 um      1,238.72 um      1,190.0 um
-H_stack             1,310.92 um      1,239.10 um      1,190.0 um
-Binding rule        both             both             both
+H_stack             1,313.02 um      1,241.20 um      1,192.1 um
+Binding rule        H_stack          H_stack          H_stack
 Outline (um)        2,640 x 1,320    2,500 x 1,250    2,400 x 1,200
 ==================  ===============  ===============  ===============
 
@@ -532,8 +540,12 @@ tile aspect that makes both rules meet is then closer to square.
 
 ``ELEMENTS`` = 64 is the value in use, with the tile of 579.36 x 646.38 um.
 The outline in use is 2,500 x 1,250 um, with the core 4.80 um and 3.78 um
-inside the die edges. The 10.9 um of height over the least stack go to
-strip P2.
+inside the die edges. Of the 8.80 um of height over the least stack,
+strip P2 receives 8.54 um, and the grid gives the rest to strips N, P1
+and S. The tile's aspect was chosen before release 1.3, when both rules
+gave the same height; the 2.10 um between the buffers of each pair made the
+stack the binding rule, by 2.48 um at the outline in use, and the outline
+stays 2,500 x 1,250 um.
 
 10.3 Macros
 -----------
@@ -558,7 +570,7 @@ delay table 0             centred under tiles 0 and 1      MX      north     str
 delay table 1             centred under tiles 2 and 3      MX      north     strip P2, tiles 2, 3
 ========================  ===============================  ======  ========  ======================
 
-The two buffers of a pair touch along their supply-only edges. All four
+The two buffers of a pair stand 2.10 um apart along their supply-only edges. All four
 tiles are placed R0, so one abstract serves every copy. The tile pitch is
 rounded down to the site grid, so every channel is 39.84 um. The positions
 at the outline in use are given in the following table, in um from the
@@ -567,8 +579,8 @@ southwest corner of the die to the lower left corner of each macro.
 ====================  ======================  ==========
 Macro                 x                       y
 ====================  ======================  ==========
-tile t                31.68 + 619.20 t        209.58
-buffer, lane 2t+1     31.68 + 619.20 t        916.02
+tile t                31.68 + 619.20 t        207.48
+buffer, lane 2t+1     31.68 + 619.20 t        913.92
 buffer, lane 2t       31.68 + 619.20 t        1,052.99
 delay table 0         238.56                  20.16
 delay table 1         1,476.96                20.16
@@ -726,8 +738,12 @@ the rerouting of the clock wires.
 Both levels carry clusters of spare cells, so that a late change of
 function can be made in the metal layers alone. A cluster holds the cells
 given in the following table. Every input is tied, and the outputs are
-left open. One ``sg13g2_tielo`` and one ``sg13g2_tiehi`` serve the whole
-cluster. Instance names begin with ``spare_`` and give the cluster number.
+left open. Two ``sg13g2_tielo`` and two ``sg13g2_tiehi`` hold the inputs,
+so that no tie drives more than the kit's fanout limit of 8: the 16 low
+inputs take 8 on each tie low, and the 10 high inputs 5 on each tie high, in
+the order of the table. Instance names begin with ``spare_`` and give the
+cluster number; the ties are ``spare_NN_tie_low_K`` and ``spare_NN_tie_high_K``
+on the nets ``spare_NN_low_K`` and ``spare_NN_high_K``.
 
 ====================  =====  =========================================
 Cell                  Count  Inputs
@@ -741,13 +757,15 @@ Cell                  Count  Inputs
 ``sg13g2_o21ai_1``    1      high
 ``sg13g2_xor2_1``     1      low
 ``sg13g2_sdfrbpq_1``  1      D, SCD and SCE low, RESET_B high
-``sg13g2_tielo``      1
-``sg13g2_tiehi``      1
+``sg13g2_tielo``      2
+``sg13g2_tiehi``      2
 ====================  =====  =========================================
 
-Release 1.2 wires 30 spares of the tile, in clusters 02 and 12 to 15, into
-the saturation of the sums (integration notes, section 10.3). They keep
-their places and ``dont_touch``, and the others stay as described here.
+Release 1.2 wired 30 spares of the tile, in clusters 02 and 12 to 15, into
+the saturation of the sums (integration notes, section 10.3). Release 1.3
+carries that function in the RTL, and every spare of both levels is free
+again, as described here. Releases 1.0 to 1.2 had one tie of each polarity
+a cluster, which drove 16 and 10 inputs.
 
 The clusters are inserted right after global placement
 (``flow/lib/spares.tcl``), so that detailed placement, the clock tree,
@@ -793,5 +811,6 @@ Top      8 x 4, pitch 311.3 x 310.0 um,    2 each beside the register block, the
          north bands
 =======  ================================  ===========================================
 
-Each level thus holds 20 clusters of 14 cells, 280 cells in all, which is
-about 2% of its placed cells.
+Each level thus holds 20 clusters of 16 cells, 320 cells in all, which is
+about 2% of its placed cells (14 cells a cluster, 280 in all, up to release
+1.2).

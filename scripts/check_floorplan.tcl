@@ -6,8 +6,11 @@
 # (a placed or later database) and, for the tile, CHECK_CELLS (the cell
 # counts of its synthesis). CHECK_FAULT=pin_side adds a pin of the wrong edge
 # in memory, to show that a violation is reported, CHECK_FAULT=tile_east
-# moves u_tile1 of the top 5 um east, and CHECK_FAULT=spare_clock moves the
-# clock pin of a spare flop to its cluster's low tie. Every rule prints PASS or FAIL, and any
+# moves u_tile1 of the top 5 um east, CHECK_FAULT=abutted_pair moves the
+# upper sample buffer of the west pair down onto the lower one,
+# CHECK_FAULT=pin_moved moves adc_valid one track east, and
+# CHECK_FAULT=spare_clock moves the clock pin of a spare flop to its
+# cluster's first low tie. Every rule prints PASS or FAIL, and any
 # FAIL exits non-zero.
 
 set root       $::env(CHECK_ROOT)
@@ -70,6 +73,8 @@ set targets {
         aspect 2.0
         aspect_tolerance_pct 0.5
         channel_um 40.0
+        macro_space_um 1.80
+        start_def start/bf_top.def.gz
     }
 }
 set target [dict get $targets $level]
@@ -122,6 +127,38 @@ if {$fault eq "tile_east"} {
     $moved setPlacementStatus PLACED
     $moved setLocation [expr {[lindex $location 0] + 5 * $dbu}] [lindex $location 1]
     puts "Fault: u_tile1 moved 5 um east"
+}
+
+if {$fault eq "pin_moved"} {
+    set bterm [$block findBTerm adc_valid]
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set layer [$box getTechLayer]
+    set shape [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbBPin_destroy [lindex [$bterm getBPins] 0]
+    set pin [odb::dbBPin_create $bterm]
+    lassign $shape x1 y1 x2 y2
+    odb::dbBox_create $pin $layer [expr {$x1 + 480}] $y1 [expr {$x2 + 480}] $y2
+    $pin setPlacementStatus FIRM
+    puts "Fault: adc_valid moved 0.48 um east"
+}
+
+if {$fault eq "abutted_pair"} {
+    # The upper sample buffer of the pair at the west end is moved down onto
+    # the lower one, as releases 1.0 to 1.2 placed them.
+    set pair {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "RM_IHPSG13_2P_256x16_c2_bm_bist"} continue
+        lappend pair [list [[$inst getBBox] xMin] [[$inst getBBox] yMin] $inst]
+    }
+    set pair [lrange [lsort -integer -index 0 [lsort -integer -index 1 $pair]] 0 1]
+    lassign $pair lower upper
+    if {[llength $pair] != 2 || [lindex $lower 0] != [lindex $upper 0]} {
+        error "check_floorplan: no pair of sample buffers at the west end"
+    }
+    set moved [lindex $upper 2]
+    $moved setPlacementStatus PLACED
+    $moved setLocation [lindex [$moved getLocation] 0] [[[lindex $lower 2] getBBox] yMax]
+    puts "Fault: [$moved getName] moved down onto [[lindex $lower 2] getName]"
 }
 
 # ============================================================================
@@ -372,7 +409,7 @@ result scan [expr {![llength $plain] && [llength $flops]}] \
 set spare_mix {
     sg13g2_nand2_1 2  sg13g2_nor2_1 2  sg13g2_inv_1 2  sg13g2_buf_1 1
     sg13g2_mux2_1 1  sg13g2_a21oi_1 1  sg13g2_o21ai_1 1  sg13g2_xor2_1 1
-    sg13g2_sdfrbpq_1 1  sg13g2_tielo 1  sg13g2_tiehi 1
+    sg13g2_sdfrbpq_1 1  sg13g2_tielo 2  sg13g2_tiehi 2
 }
 
 # Clock port behind a clock pin, through buffers and inverters
@@ -395,14 +432,15 @@ proc clock_port {iterm} {
 
 if {$fault eq "spare_clock"} {
     set victim [[$block findInst spare_00_sdfrbpq_1_0] findITerm CLK]
-    set low [$block findNet spare_00_low]
+    set low [$block findNet spare_00_low_0]
     $low setDoNotTouch 0
     $victim disconnect
     $victim connect $low
-    puts "Fault: spare_00_sdfrbpq_1_0/CLK moved to spare_00_low"
+    puts "Fault: spare_00_sdfrbpq_1_0/CLK moved to spare_00_low_0"
 }
 
-# Each cluster holds the mix with one tie of each polarity, every input of
+# Each cluster holds the mix with two ties of each polarity, each tie drives
+# at most the kit's fanout limit of 8, every input of
 # a spare is on its own cluster's ties, the combinational spares and ties
 # are dont_touch, and each flop is free of it and clocked from a clock pin.
 # A spare that a metal change has wired into the logic (CHECK_USED, the
@@ -437,6 +475,17 @@ foreach inst [$block getInsts] {
     }
     set master [[$inst getMaster] getName]
     dict set clusters $cluster $master [expr {[dict exists $clusters $cluster $master] ? [dict get $clusters $cluster $master] + 1 : 1}]
+    if {[string match sg13g2_tie* $master]} {
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+            }
+        }
+        if {$loads > 8} {
+            lappend spare_faults "$name drives $loads inputs, more than the fanout limit of 8"
+        }
+    }
     set flop [expr {[$inst findITerm CLK] ne "NULL"}]
     if {$flop == [$inst isDoNotTouch]} {
         lappend spare_faults "$name has the wrong dont_touch"
@@ -454,7 +503,7 @@ foreach inst [$block getInsts] {
         set net [$iterm getNet]
         set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
         if {[dict exists $used $name] && $driver ne "NULL"} continue
-        if {$driver eq "NULL" || ![regexp "^spare_${cluster}_tie_(low|high)\$" [[$driver getInst] getName]]} {
+        if {$driver eq "NULL" || ![regexp "^spare_${cluster}_tie_(low|high)_\\d+\$" [[$driver getInst] getName]]} {
             lappend spare_faults "$name/$pin is not on a tie of its cluster"
         }
     }
@@ -659,6 +708,48 @@ if {[dict exists $target aspect]} {
             [format "%s to %s %.2f um%s, at most %.1f um" [[lindex $west 1] getName] [[lindex $east 1] getName] \
                 [expr {double($gap) / $dbu}] [expr {[llength $inside] ? " with $inside in it" : ""}] $channel_um]
     }
+}
+
+# Every signal pin of the top as release 1.2 placed it, from the start DEF
+# that the floorplan placed them from
+if {[dict exists $target start_def]} {
+    set ::frozen_pins_procs_only 1
+    source $root/flow/lib/top_frozen_pins.tcl
+    set wanted [start_pins $root/[dict get $target start_def]]
+    set moved {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set shapes {}
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        set name [$bterm getName]
+        if {![dict exists $wanted $name] || $shapes ne [list [dict get $wanted $name]]} {
+            lappend moved $name
+        }
+    }
+    foreach name [lrange $moved 0 9] {
+        puts "  $name differs from [dict get $target start_def]"
+    }
+    result pins [expr {![llength $moved] && [dict size $wanted]}] \
+        "[llength $moved] signal pins differ from the [dict size $wanted] of [dict get $target start_def]"
+}
+
+# Least distance between macros, SRAMs and tiles alike: the NWell rule of
+# the kit for NWells on different nets (NW.b1), which the sample buffer
+# pairs broke where they abutted (specification, section 10.1)
+if {[dict exists $target macro_space_um]} {
+    source $root/flow/lib/top_macro_spacing.tcl
+    set least_um [dict get $target macro_space_um]
+    lassign [macro_spacing $least_um] close least least_pair count
+    foreach pair [lrange $close 0 9] {
+        puts "  [lindex $pair 0] to [lindex $pair 1]: [lindex $pair 2] um"
+    }
+    result macro_spacing [expr {![llength $close] && $count > 1}] \
+        [format "%d macros, %d pairs closer than %.2f um; least %.3f um, %s" \
+            $count [llength $close] $least_um $least [join $least_pair " to "]]
 }
 
 puts [format "check_floorplan %s: %s" $level [expr {$failures ? "$failures rules failed" : "every rule passed"}]]

@@ -65,20 +65,11 @@ step cases_current make --no-print-directory cases-check
 # Specification limits
 step lock signoff lock
 
-# The metal change of release 1.2: this checkout with eco/*.patch applied
-step eco_source make --no-print-directory eco-src
-eco=$(dirname "$PWD")/$(basename "$PWD")-eco
-step eco_model_tests env -C $eco python3 -m pytest -q -p no:cacheprovider model
-step eco_cases_current make --no-print-directory eco-cases-check
-
-# Function at both levels, of release 1.1 here and of the change in its
-# copy, beside the flow on CPUs of their own
+# Function at both levels, beside the flow on CPUs of their own
 function_checks() {
     local status=0
-    for config in bf_tile bf_top bf_tile_eco bf_top_eco; do
-        local folder=.
-        [[ $config == *_eco ]] && folder=$eco
-        verdict build/ci/function_$config.log env -C $folder taskset -c "$function_cpus" \
+    for config in bf_tile bf_top; do
+        verdict build/ci/function_$config.log taskset -c "$function_cpus" \
             signoff run signoff/$config.toml --only lock,design,bench,coverage,mutants -j "$function_cores" \
             --out $PWD/build/ci/function_$config > build/ci/function_$config.out 2>&1 || status=1
     done
@@ -87,34 +78,37 @@ function_checks() {
 function_checks &
 function_pid=$!
 
-# Flow through global placement, on the changed RTL
-step flow_tile make -C $eco --no-print-directory ci-flow
-step floorplan_check make -C $eco --no-print-directory check-floorplan
-step floorplan_check_fails make -C $eco --no-print-directory check-floorplan-bad
-step floorplan_spares_fails make -C $eco --no-print-directory check-floorplan-spares-bad
+# Flow through global placement
+step flow_tile make --no-print-directory ci-flow
+step floorplan_check make --no-print-directory check-floorplan
+step floorplan_check_fails make --no-print-directory check-floorplan-bad
+step floorplan_spares_fails make --no-print-directory check-floorplan-spares-bad
 
 # Four-state reset check. The scan shift needs the final databases and
 # their chain lists, so it runs in make signoff only.
-step four_state make -C $eco --no-print-directory four-state
-step four_state_fails make -C $eco --no-print-directory four-state-bad
+step four_state make --no-print-directory four-state
+step four_state_fails make --no-print-directory four-state-bad
 
 # Latency in the model's order and the table-port order of interface 4.2
-step latency make -C $eco --no-print-directory latency TARGET_CPUS="$SCAN_CPUS"
-step latency_fails make -C $eco --no-print-directory latency-bad TARGET_CPUS="$SCAN_CPUS"
-step latency_tag_fails make -C $eco --no-print-directory latency-tag-bad CHECK_CPUS="$SCAN_CPUS"
-step table_meet make -C $eco --no-print-directory table-meet CHECK_CPUS="$SCAN_CPUS"
-step table_meet_fails make -C $eco --no-print-directory table-meet-bad CHECK_CPUS="$SCAN_CPUS"
+step latency make --no-print-directory latency TARGET_CPUS="$SCAN_CPUS"
+step latency_fails make --no-print-directory latency-bad TARGET_CPUS="$SCAN_CPUS"
+step latency_tag_fails make --no-print-directory latency-tag-bad CHECK_CPUS="$SCAN_CPUS"
+step table_meet make --no-print-directory table-meet CHECK_CPUS="$SCAN_CPUS"
+step table_meet_fails make --no-print-directory table-meet-bad CHECK_CPUS="$SCAN_CPUS"
+
+# Start DEFs of release 1.2
+step start_defs make --no-print-directory start-bf_tile start-bf_top
+step start_check_fails make --no-print-directory start-check-bad
 
 # Constraints before routing
-step early_tile verdict build/ci/early_tile.log make -C $eco --no-print-directory early-bf_tile
-step early_top verdict build/ci/early_top.log make -C $eco --no-print-directory early-bf_top
+step early_tile verdict build/ci/early_tile.log make --no-print-directory early-bf_tile
+step early_top verdict build/ci/early_top.log make --no-print-directory early-bf_top
 
 # Function results
 wait_function() {
     wait "$function_pid"
     local status=$?
-    cat build/ci/function_bf_tile.log build/ci/function_bf_top.log \
-        build/ci/function_bf_tile_eco.log build/ci/function_bf_top_eco.log
+    cat build/ci/function_bf_tile.log build/ci/function_bf_top.log
     return $status
 }
 step function wait_function

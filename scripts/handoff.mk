@@ -39,7 +39,7 @@ handoff-timing-bad:
 spare-list-bad:
 	@log=$(BUILD)/checks/spare_list_bad.log
 	mkdir -p $(BUILD)/checks
-	if SPARE_FAULT=open_input SPARE_DB=$(BUILD)/flow/bf_tile/final.odb SPARE_USED=$(FLOORPLAN_USED) \
+	if SPARE_FAULT=open_input SPARE_DB=$(BUILD)/flow/bf_tile/final.odb \
 	    SPARE_OUT=$(BUILD)/checks/spare_list_bad.txt SPARE_COMMIT=none \
 	    taskset -c $(HANDOFF_CPUS) openroad -no_init -exit $(ROOT)/scripts/spare_list.tcl > $$log 2>&1 \
 	    && ! grep -q '^HANDOFF FAIL' $$log; then

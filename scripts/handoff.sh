@@ -87,16 +87,10 @@ for view in "$tile_views"/bf_tile.lef "$tile_views"/bf_tile_*.lib; do
         || fail "$view is newer than build/flow/bf_top/final.odb, so the top was built around an earlier set"
 done
 
-# The copy of a metal change has no repository of its own, and names the
-# commit of its checkout and its patches instead (make eco-src).
-if commit=$(git rev-parse HEAD 2>/dev/null); then
-    if [ -n "$(git status --porcelain)" ]; then
-        commit=$commit-dirty
-    fi
-elif [ -s "$build/eco_commit.txt" ]; then
-    commit=$(cat "$build/eco_commit.txt")
-else
-    fail "no git commit"
+# Commit of the checkout
+commit=$(git rev-parse HEAD 2>/dev/null) || fail "no git commit"
+if [ -n "$(git status --porcelain)" ]; then
+    commit=$commit-dirty
 fi
 
 # ============================================================================
@@ -284,12 +278,8 @@ done
 # Spare cells
 for level in bf_tile bf_top; do
     begin=$SECONDS
-    used=""
-    if [ "${FLOW_FROM:-start}" = start ] && [ "$level" = bf_tile ]; then
-        used=$build/flow/$level/eco/used.txt
-    fi
     if ! env -C "$handoff/work/$level" SPARE_DB="$build/flow/$level/final.odb" \
-        SPARE_OUT="$handoff/$level/${level}_spares.txt" SPARE_COMMIT="$commit" SPARE_USED="$used" \
+        SPARE_OUT="$handoff/$level/${level}_spares.txt" SPARE_COMMIT="$commit" \
         taskset -c "$cpus" openroad -no_init -exit "$root/scripts/spare_list.tcl" \
         > "$logs/$level.spares.log" 2>&1 || grep -q '^HANDOFF FAIL' "$logs/$level.spares.log"; then
         tail -3 "$logs/$level.spares.log"

@@ -27,14 +27,10 @@ step() {
 # Only SIGNOFF PASS counts as a pass here. The run goes on after a miss, so
 # that every check of the pass is seen. SIGNOFF_RECORD=1 writes the main
 # figures to runs/signoff.csv, which is then committed.
-# The metal change's configurations (SIGNOFF_ECO=1, in the patched copy)
-# write to the same folders as the levels' own, which the top and the
-# hand-off read.
-suffix=${SIGNOFF_ECO:+_eco}
 signed_off() {
     local level=$1
     mkdir -p build/signoff_logs
-    taskset -c "${SIGNOFF_CPUS:-0-7}" signoff run signoff/$level$suffix.toml -j "${SIGNOFF_JOBS:-8}" \
+    taskset -c "${SIGNOFF_CPUS:-0-7}" signoff run signoff/$level.toml -j "${SIGNOFF_JOBS:-8}" \
         --out build/signoff/$level ${SIGNOFF_RECORD:+--record} 2>&1 | tee build/signoff_logs/$level.log
     tail -n 1 build/signoff_logs/$level.log | grep -q '^SIGNOFF PASS'
 }
@@ -52,16 +48,9 @@ summary() {
     [ "$failed" -eq 0 ]
 }
 
-# Here the layouts of release 1.1, from which the metal change of release
-# 1.2 starts in its patched copy (SIGNOFF_ECO=1, FLOW_FROM=start). Their
-# final DEFs must equal those of the 1.1 release run, which was signed off,
-# so they are signed off again only with SIGNOFF_BASE=1.
-if [ -z "${SIGNOFF_ECO:-}" ] && [ -z "${SIGNOFF_BASE:-}" ]; then
-    step release_1_1_layout make_step final-bf_top
-    step metal_change make_step eco-signoff
-    summary
-    exit
-fi
+# The start DEFs of release 1.2, which sign-off's [frozen] reads
+step start_defs make_step start-bf_tile start-bf_top
+step start_check_fails make_step start-check-bad
 
 # Tile, its views from the routed database, then the top around them. The
 # tile's sign-off runs on the upper CPUs while the top is built on the
@@ -82,15 +71,6 @@ step handoff_timing_fails make_step handoff-timing-bad
 step spare_list_fails make_step spare-list-bad
 step liberty_limits_fails make_step liberty-limits-bad
 step scan_chains_fails make_step scan-chains-bad
-
-# Start files and changed masks of the metal change
-if [ -n "${SIGNOFF_ECO:-}" ]; then
-    step start_check_fails make_step start-check-bad
-    step eco_splice_fails make_step eco-splice-bad
-    step eco_route_fails make_step eco-route-bad
-    step mask_compare make_step mask-compare
-    step mask_compare_fails make_step mask-compare-bad
-fi
 
 # Checks of the project's own
 step flat_timing make_step flat-timing
@@ -114,10 +94,7 @@ step floorplan_tile_fails make_step check-floorplan-bad
 step floorplan_spares_fails make_step check-floorplan-spares-bad
 step floorplan_top make_step check-floorplan-top
 step floorplan_top_fails make_step check-floorplan-top-bad
-
-# The metal change, in its patched copy, from the databases built above
-if [ -z "${SIGNOFF_ECO:-}" ]; then
-    step metal_change make_step eco-signoff
-fi
+step floorplan_spacing_fails make_step check-floorplan-top-spacing-bad
+step floorplan_pins_fails make_step check-floorplan-top-pins-bad
 
 summary

@@ -96,7 +96,7 @@ foreach inst [$block getInsts] {
             }
             set clock "$port:[$net getName]"
         } elseif {$tie ne ""} {
-            lappend inputs $pin=$tie
+            lappend inputs $pin=$tie:[$net getName]
         } elseif {$is_used} {
             lappend inputs $pin=[$net getName]
         } else {
@@ -144,7 +144,8 @@ puts $handle "# [llength $rows] cells in [dict size $clusters] clusters. x and y
 puts $handle "# (lower left corner of its placement box), orient is the DEF orientation, and"
 puts $handle "# dont_touch is the database's flag. State is used for a spare that a metal"
 puts $handle "# change has wired into the logic, free otherwise. Inputs give each pin's tie"
-puts $handle "# (low for sg13g2_tielo, high for sg13g2_tiehi) or, on a used spare, its net;"
+puts $handle "# (low for sg13g2_tielo, high for sg13g2_tiehi) and the tie's net, or, on a"
+puts $handle "# used spare, its net;"
 puts $handle "# output is the net that a used spare drives (free spares' outputs are open);"
 puts $handle "# clock is a flop's clock port and the net on its CLK pin, behind the clock"
 puts $handle "# tree's buffers."

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# start_check.sh   Start DEF against the release manifest
+# start_check.sh   Start DEF against its committed sha256
 # ============================================================================
 set -u
 
@@ -20,7 +20,7 @@ fi
 
 actual=$(sha256sum "$file" | awk '{print $1}')
 if [ "$actual" != "$wanted" ]; then
-    echo "START FAIL: $name has sha256 $actual, the release manifest $wanted"
+    echo "START FAIL: $name has sha256 $actual, $(basename "$manifest") gives $wanted"
     exit 1
 fi
-echo "START PASS: $name is the released database ($actual)"
+echo "START PASS: $name has the sha256 of $(basename "$manifest") ($actual)"

@@ -2,7 +2,7 @@
 # targets.mk   Latency and outline checks of the top
 # ============================================================================
 
-.PHONY: latency latency-bad check-floorplan-top check-floorplan-top-bad
+.PHONY: latency latency-bad check-floorplan-top check-floorplan-top-bad check-floorplan-top-spacing-bad check-floorplan-top-pins-bad
 
 TARGET_CPUS ?= 11
 
@@ -58,6 +58,35 @@ check-floorplan-top-bad:
 	fi
 	grep -E '^FAIL channels: u_tile0 to u_tile1 ' $$log
 	echo "check-floorplan-top-bad: the wide channel was reported"
+
+# adc_valid is moved one track east in memory. The target passes only when
+# the check fails and names that pin.
+check-floorplan-top-pins-bad:
+	@log=$(BUILD)/floorplan_top/pins_bad.log
+	mkdir -p $(BUILD)/floorplan_top
+	if ( $(call check_floorplan_top,pin_moved) ) > $$log 2>&1; then
+	    cat $$log
+	    echo "check-floorplan-top-pins-bad: the check passed a moved pin"
+	    exit 1
+	fi
+	grep -E '^  adc_valid differs from start/bf_top.def.gz' $$log
+	grep -E '^FAIL pins: 1 signal pins differ' $$log
+	echo "check-floorplan-top-pins-bad: the moved pin was reported"
+
+# The upper sample buffer of the west pair is moved down onto the lower one
+# in memory. The target passes only when the check fails and names the
+# pair at 0 um.
+check-floorplan-top-spacing-bad:
+	@log=$(BUILD)/floorplan_top/spacing_bad.log
+	mkdir -p $(BUILD)/floorplan_top
+	if ( $(call check_floorplan_top,abutted_pair) ) > $$log 2>&1; then
+	    cat $$log
+	    echo "check-floorplan-top-spacing-bad: the check passed an abutted pair"
+	    exit 1
+	fi
+	grep -E '^  .*g_lane.* to .*g_lane.*: 0.000 um' $$log
+	grep -E '^FAIL macro_spacing: ' $$log
+	echo "check-floorplan-top-spacing-bad: the abutted pair was reported"
 
 # ============================================================================
 # Supply feed points

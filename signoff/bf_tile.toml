@@ -11,6 +11,18 @@ odb   = "build/flow/bf_tile/results/ihp-sg13g2/bf_tile/base/6_final.odb"
 gds   = "build/flow/bf_tile/results/ihp-sg13g2/bf_tile/base/6_final.gds"
 
 # ============================================================================
+# Frozen interface
+# ============================================================================
+
+# Release 1.3 is a respin of every mask. The tile's ports, pin shapes, pin
+# order and outline stay those of release 1.2, whose final DEF is committed
+# in start/ and unpacked here by 'make start-bf_tile' (sha256 checked).
+[frozen]
+start  = "build/start/bf_tile.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.3 respins every mask and keeps the tile's outline and pins of release 1.2, so that the top and its views of the tile do not change"
+
+# ============================================================================
 # Modes
 # ============================================================================
 

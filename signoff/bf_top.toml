@@ -15,6 +15,18 @@ odb   = "build/flow/bf_top/results/ihp-sg13g2/bf_top/base/6_final.odb"
 gds   = "build/flow/bf_top/results/ihp-sg13g2/bf_top/base/6_final.gds"
 
 # ============================================================================
+# Frozen interface
+# ============================================================================
+
+# Release 1.3 is a respin of every mask. The top's ports, pin shapes, pin
+# order and outline stay those of release 1.2, whose final DEF is committed
+# in start/ and unpacked here by 'make start-bf_top' (sha256 checked).
+[frozen]
+start  = "build/start/bf_top.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.3 respins every mask and keeps the top's outline and pins of release 1.2, so that the chip floorplan and its views of the top do not change"
+
+# ============================================================================
 # Modes
 # ============================================================================
 

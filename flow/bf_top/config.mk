@@ -69,6 +69,11 @@ export MAX_ROUTING_LAYER  = Metal5
 export IO_PLACER_V        = Metal2
 export IO_PLACER_H        = Metal3
 
+# The signal pins are those of release 1.2, placed FIRM from its final DEF
+# before the floorplan script.
+export FROZEN_PINS_DEF    = $(PROJECT_ROOT)/start/bf_top.def.gz
+export FOOTPRINT_TCL      = $(PROJECT_ROOT)/flow/lib/top_frozen_pins.tcl
+
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(BLOCK_DIR)/floorplan.tcl
 export PDN_TCL            = $(BLOCK_DIR)/pdn.tcl

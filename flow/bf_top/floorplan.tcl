@@ -23,6 +23,7 @@ set south_strip 20.0
 set margin      20.0
 set channel     40.0
 
+
 proc macros_of {master_name} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -69,6 +70,14 @@ proc place_at {inst x y orient} {
     $inst setPlacementStatus FIRM
 }
 
+# The two sample buffers of a pair stand apart by the kit's least PWell
+# width between NWells of different nets (NW.b1, 1.80 um), since some of
+# their NWells reach the shared edge, rounded up to the 0.42 um track pitch,
+# so that the lower buffers and the tiles move by whole tracks: 2.10 um. The
+# same rule is the least distance between any two macros of the level.
+set nwell_space 1.80
+set buffer_gap  [on_grid $nwell_space 0.42 up]
+
 set tiles {}
 for {set tile 0} {$tile < 4} {incr tile} {
     set inst [$block findInst u_tile$tile]
@@ -96,7 +105,7 @@ if {$row_x < $margin || $width - $row_x - $row_width < $margin} {
 # Height: the spare height over the least stack goes to the strip between
 # tiles and tables, which carries the feeds, the sums, the table bus and
 # the clock trunk's branches.
-set stack [expr {3 * $pin_strip + 2 * $buffer_height + $tile_height \
+set stack [expr {3 * $pin_strip + 2 * $buffer_height + $buffer_gap + $tile_height \
                  + $table_height + $south_strip}]
 set spare [expr {$height - $stack}]
 if {$spare < 0} {
@@ -124,11 +133,11 @@ for {set tile 0} {$tile < 4} {incr tile} {
     place_at [lindex $tiles $tile] [expr {$row_x + $tile * $tile_pitch}] $tile_y R0
 }
 
-# Sample buffers over the west end of their tile, back to back: lane 2t+1
-# R0 with its pins south toward the tile, lane 2t MX with its pins north
-# toward the feeder strip
+# Sample buffers over the west end of their tile, back to back with the
+# gap between them: lane 2t+1 R0 with its pins south toward the tile, lane
+# 2t MX with its pins north toward the feeder strip
 set lower_y [on_grid [expr {$tile_y + $tile_height + $pin_strip}] 0.42 up]
-set upper_y [expr {$lower_y + $buffer_height}]
+set upper_y [expr {$lower_y + $buffer_height + $buffer_gap}]
 foreach inst $buffers {
     set lane [copy_index $inst g_lane]
     set x [expr {$row_x + ($lane / 2) * $tile_pitch}]
@@ -143,47 +152,23 @@ if {$feeder_strip < $pin_strip} {
     error "floorplan: feeder strip of $feeder_strip um is below $pin_strip um"
 }
 
+# No two macros closer than the NWell rule
+lassign [macro_spacing $nwell_space] close least least_pair count
+foreach pair $close {
+    puts "floorplan: [lindex $pair 0] and [lindex $pair 1] are [lindex $pair 2] um apart"
+}
+if {[llength $close]} {
+    error "floorplan: [llength $close] macro pairs closer than $nwell_space um"
+}
+puts [format "floorplan: %d macros, least distance %.3f um (%s), at least %.2f um" \
+    $count $least [join $least_pair " to "] $nwell_space]
+
 # ============================================================================
 # Pins
 # ============================================================================
 
-proc along {value length} {
-    return [expr {$value / $length}]
-}
-
-# ADC lanes over their buffer pair, lane 2t on the west half and lane 2t+1
-# on the east half; sample valid at the centre
-for {set lane 0} {$lane < 8} {incr lane} {
-    set west [expr {$row_x + ($lane / 2) * $tile_pitch + ($lane % 2) * $buffer_width / 2}]
-    set bits {}
-    for {set bit [expr {16 * $lane}]} {$bit < 16 * $lane + 16} {incr bit} {
-        lappend bits "adc_data\[$bit\]"
-    }
-    set_io_pin_constraint -group -order -pin_names $bits \
-        -region [format "top:%.2f-%.2f" [expr {$west + 10}] [expr {$west + $buffer_width / 2 - 10}]]
-}
-edge_pins top 0.49 0.51 adc_valid
-
-# Output stream and line start at the south centre, between the tables
-edge_pins bottom [along [expr {$width / 2 - 120}] $width] \
-    [along [expr {$width / 2 + 120}] $width] {out_valid out_tag* out_iq* tx_line_start}
-
-# Clocks and resets at the southwest corner
-edge_pins bottom [along 10 $width] [along 60 $width] {clk rst_n reg_clk reg_rst_n}
-
-# Register bus on the east edge beside its logic at the east end of the
-# south band, channels in the order of the bus
-edge_pins right [along 10 $height] [along [expr {$tile_y - 10}] $height] \
-    {s_axi_aw* s_axi_w* s_axi_b* s_axi_ar* s_axi_r*}
-
-# Test pins on the west edge in front of tile 0, whose chains start there
-edge_pins left [along $tile_y $height] [along [expr {$tile_y + $tile_height}] $height] \
-    {test_mode scan_en scan_in* scan_out*}
-
-# The pins stay placed, not fixed: the flow places them again within the
-# same regions after global placement, and that step fails when every pin
-# is fixed.
-place_pins -hor_layers Metal3 -ver_layers Metal2
+# The pins are those of release 1.2, placed and made FIRM from its final
+# DEF by flow/lib/top_frozen_pins.tcl (FOOTPRINT_TCL, ahead of this script).
 
 # ============================================================================
 # Keep-outs
@@ -233,5 +218,5 @@ create_blockage -region [list 0 $tile_y $row_x [expr {$tile_y + $tile_height}]] 
 create_blockage -region [list [expr {$row_x + $row_width}] $tile_y $width \
     [expr {$tile_y + $tile_height}]] -soft
 
-puts [format "floorplan: tiles at x %.2f + %.2f t, y %.2f; table strip %.2f um; feeder strip %.2f um" \
-    $row_x $tile_pitch $tile_y $table_strip $feeder_strip]
+puts [format "floorplan: tiles at x %.2f + %.2f t, y %.2f; table strip %.2f um; buffer gap %.2f um; feeder strip %.2f um" \
+    $row_x $tile_pitch $tile_y $table_strip $buffer_gap $feeder_strip]

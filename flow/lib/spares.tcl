@@ -48,24 +48,44 @@ proc spare_nearest {anchors x y} {
     return [list $best $best_distance]
 }
 
+# Loads that one tie cell may drive: the kit's fanout limit
+set ::spare_tie_fanout 8
+
 # A cluster at one point. Every input is tied, the outputs stay open, and
 # the flop is clocked from the named port's net with its reset released.
+# Each polarity gets as many ties as its inputs need at the kit's fanout
+# limit, with the inputs shared out evenly in the table's order: names
+# spare_NN_tie_low_K for the cells and spare_NN_low_K for their nets.
 proc spare_insert {cluster x y clock_port} {
     set block [ord::get_db_block]
     set db    [ord::get_db]
+
+    set loads {}
+    foreach {master count inputs} $::spare_cluster {
+        foreach {pin level} $inputs {
+            dict incr loads $level $count
+        }
+    }
 
     set ties {}
     set held {}
     set flops {}
     foreach {level cell} $::spare_ties {
         lassign $cell master pin
-        set inst [odb::dbInst_create $block [$db findMaster $master] [spare_name $cluster tie_$level]]
-        $inst setLocation $x $y
-        $inst setPlacementStatus PLACED
-        set net [odb::dbNet_create $block [spare_name $cluster $level]]
-        [$inst findITerm $pin] connect $net
-        dict set ties $level $net
-        lappend held $inst
+        set load [dict get $loads $level]
+        set count [expr {($load + $::spare_tie_fanout - 1) / $::spare_tie_fanout}]
+        set share [expr {($load + $count - 1) / $count}]
+        set nets {}
+        for {set k 0} {$k < $count} {incr k} {
+            set inst [odb::dbInst_create $block [$db findMaster $master] [spare_name $cluster tie_${level}_$k]]
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            set net [odb::dbNet_create $block [spare_name $cluster ${level}_$k]]
+            [$inst findITerm $pin] connect $net
+            lappend nets $net
+            lappend held $inst
+        }
+        dict set ties $level [dict create nets $nets share $share used 0]
     }
 
     set clock [[$block findBTerm $clock_port] getNet]
@@ -78,7 +98,10 @@ proc spare_insert {cluster x y clock_port} {
             $inst setLocation $x $y
             $inst setPlacementStatus PLACED
             foreach {pin level} $inputs {
-                [$inst findITerm $pin] connect [dict get $ties $level]
+                set used [dict get $ties $level used]
+                set net [lindex [dict get $ties $level nets] [expr {$used / [dict get $ties $level share]}]]
+                [$inst findITerm $pin] connect $net
+                dict set ties $level used [expr {$used + 1}]
             }
             if {[$inst findITerm CLK] ne "NULL"} {
                 [$inst findITerm CLK] connect $clock
@@ -97,10 +120,14 @@ proc spare_insert {cluster x y clock_port} {
             [$inst findITerm $pin] connect [$block findNet $supply]
         }
     }
-    foreach object [concat $held [dict values $ties]] {
+    set tie_nets {}
+    dict for {level tie} $ties {
+        lappend tie_nets {*}[dict get $tie nets]
+    }
+    foreach object [concat $held $tie_nets] {
         $object setDoNotTouch 1
     }
-    return [expr {$index + 2}]
+    return [expr {$index + [llength $tie_nets]}]
 }
 
 # Width of the gap between macros around a point, across and along the

@@ -46,7 +46,7 @@ proc recorded {stamps stage} {
 
 # Procedures sourced inside the ORFS sessions; the stand-alone scripts of
 # this folder change no database.
-set standalone {stage_hash.tcl flow_checks.tcl cell_count.tcl views.tcl start_db.tcl}
+set standalone {stage_hash.tcl flow_checks.tcl cell_count.tcl views.tcl}
 set library {}
 foreach path [lsort [glob -nocomplain $root/flow/lib/*.tcl]] {
     set name [file tail $path]
@@ -89,6 +89,10 @@ switch -- $stage {
                 append text [slurp $block_dir/$name]
             }
         }
+        # The top's pins come from its start DEF
+        if {$block eq "bf_top"} {
+            append text [slurp $root/start/bf_top.def.gz]
+        }
     }
     place {
         append text [recorded $stamps floorplan] [section $config Placement]
@@ -109,32 +113,10 @@ switch -- $stage {
             append text [slurp $block_dir/route.tcl]
         }
     }
-    start {
-        lassign [lrange $argv 3 end] source
-        foreach path [list $root/eco/start.sha256 $source/$block/results/ihp-sg13g2/$block/base/6_final.def] {
-            append text [slurp $path]
-        }
-    }
     final {
-        lassign [lrange $argv 3 end] source
-        if {$source eq "start"} {
-            # The release from the 1.1 databases: the tile's patch, and the
-            # top's 1.1 layout around the patched tile's views
-            append text [recorded $stamps start] [section $config Finish] $source
-            foreach path [list $root/flow/lib/start_db.tcl $root/flow/lib/eco_route.py $root/flow/lib/eco_lengths.py \
-                              $root/flow/lib/def_splice.py $block_dir/patch.tcl] {
-                if {[file exists $path]} {
-                    append text [slurp $path]
-                }
-            }
-            if {$block eq "bf_top"} {
-                append text [recorded $root/build/flow/bf_tile/stamps views]
-            }
-        } else {
-            append text [recorded $stamps route] [section $config Finish]
-            if {[file exists $block_dir/eco.tcl]} {
-                append text [slurp $block_dir/eco.tcl]
-            }
+        append text [recorded $stamps route] [section $config Finish]
+        if {[file exists $block_dir/eco.tcl]} {
+            append text [slurp $block_dir/eco.tcl]
         }
     }
     views {
