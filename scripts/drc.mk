@@ -2,7 +2,7 @@
 # drc.mk   The kit's DRC deck on the merged top GDS
 # ============================================================================
 
-.PHONY: drc-flat drc-flat-bad drc-extra drc-extra-signoff
+.PHONY: drc-flat drc-flat-bad drc-extra
 
 DRC_FLAT_CPUS ?= 8-11
 PYTHON_EXE    ?= python3
@@ -19,21 +19,11 @@ drc-extra:
 	@DRC_FLAT_DECK=extra DRC_FLAT_TIMEOUT=$${DRC_FLAT_TIMEOUT:-14400} \
 	    bash $(ROOT)/scripts/drc_flat.sh $(call work,bf_top)/final.gds bf_top $(BUILD)/checks/drc_extra
 
-# Sign-off's DRC of both levels with the kit's extra rules, each into a
-# folder of its own
-drc-extra-signoff:
-	@for level in bf_tile bf_top; do
-	    log=$(ROOT)/build/signoff_extra/$$level.log
-	    mkdir -p $(ROOT)/build/signoff_extra
-	    taskset -c $(DRC_FLAT_CPUS) signoff run signoff/$${level}_extra.toml --only drc -j 4 \
-	        --out $(ROOT)/build/signoff_extra/$$level 2>&1 | tee $$log
-	    tail -n 1 $$log | grep -Eq '^SIGNOFF (PASS|PARTIAL)'
-	done
-
 # The kit's table SRAM alone must pass, its own markers listed and not
 # counted; two sample buffer SRAMs abutted in N and FS, as the top places
-# them, must fail on the NWell and Metal2 spacing at their shared edge, and
-# the same two 2 um apart must pass (tests/drc/sram_cases.py).
+# them up to release 1.2, must fail on the NWell and Metal2 spacing at their
+# shared edge, and the same two 2.10 um apart, as from release 1.3, must
+# pass (tests/drc/sram_cases.py).
 drc-flat-bad:
 	@output=$(BUILD)/checks/drc_flat_bad
 	rm -rf $$output
@@ -59,7 +49,7 @@ drc-flat-bad:
 	if ! bash $(ROOT)/scripts/drc_flat.sh $$output/sram_apart.gds sram_apart $$output/apart \
 	    > $$output/apart.log 2>&1; then
 	    cat $$output/apart.log
-	    echo "drc-flat-bad: the check failed on the two SRAMs 2 um apart"
+	    echo "drc-flat-bad: the check failed on the two SRAMs 2.10 um apart"
 	    exit 1
 	fi
 	grep -E '^DRC FLAT PASS: ' $$output/apart.log

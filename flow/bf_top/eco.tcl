@@ -627,8 +627,8 @@ for {set round 1} {$round <= 3} {incr round} {
         if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]} continue
         dict set drivers [$net getName] [list $driver "slew at $pin_name"]
     }
-    set hold_slack [sta::worst_slack_cmd min]
-    set setup_slack [sta::worst_slack_cmd max]
+    set hold_slack [sta::worst_slack -min]
+    set setup_slack [sta::worst_slack -max]
     puts [format "eco: routed round %d, %d drivers over a limit, worst setup slack %.3f ns, worst hold slack %.3f ns" \
         $round [dict size $drivers] $setup_slack $hold_slack]
     if {$round == 1} {
@@ -674,8 +674,8 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     if {$setup_repair} {
         repair_timing -setup -setup_margin $setup_margin
-        puts [format "eco: routed round %d, setup repair to %.3f ns" $round [sta::worst_slack_cmd max]]
-        set hold_slack [sta::worst_slack_cmd min]
+        puts [format "eco: routed round %d, worst setup slack %.3f ns after its repair" $round [sta::worst_slack -max]]
+        set hold_slack [sta::worst_slack -min]
     }
     if {$hold_slack < 0} {
         repair_timing -hold -hold_margin 0.03

@@ -13,8 +13,8 @@
 # buffers stand: one in N, the other in FS above it, their outlines
 # abutting. Their NWell and Metal2 come too near each other at the shared
 # edge, and the check must count those markers, also those that the deck
-# reports in the SRAMs' own cells. APART holds the same pair with 2 um
-# between the outlines, which the check must pass. The kit's layouts are
+# reports in the SRAMs' own cells. APART holds the same pair 2.10 um apart,
+# as the top places them from release 1.3, which the check must pass. The kit's layouts are
 # read from the kit at run time.
 
 import os
@@ -26,6 +26,7 @@ TABLE  = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 BUFFER = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 BUFFER_HEIGHT = 136.97     # the sample buffer's LEF size in y, um
 TABLE_HEIGHT  = 118.78     # the table's LEF size in y, um
+BUFFER_GAP    = 2.10       # between the sample buffers of a pair, um
 
 
 def write(path, name, macro, placements):
@@ -50,7 +51,7 @@ def main():
     write(sys.argv[2], "sram_pair", BUFFER, [db.DTrans(db.DTrans.R0, 0.0, 0.0),
                                              db.DTrans(db.DTrans.M0, 0.0, 2 * BUFFER_HEIGHT)])
     write(sys.argv[3], "sram_apart", BUFFER, [db.DTrans(db.DTrans.R0, 0.0, 0.0),
-                                              db.DTrans(db.DTrans.M0, 0.0, 2 * BUFFER_HEIGHT + 2.0)])
+                                              db.DTrans(db.DTrans.M0, 0.0, 2 * BUFFER_HEIGHT + BUFFER_GAP)])
 
 
 if __name__ == "__main__":
