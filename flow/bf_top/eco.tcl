@@ -709,6 +709,11 @@ for {set round 1} {$round <= 3} {incr round} {
         }
     }
     puts "eco: routed round $round, [llength $resized] cells resized or added, [dict size $changed] nets routed again"
+    if {![dict size $changed]} {
+        as_cover global_route -end_incremental
+        puts "eco: routed round $round changed no net, so the routing stands"
+        break
+    }
     dict for {name net} $changed {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
