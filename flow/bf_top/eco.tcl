@@ -583,6 +583,22 @@ proc buffer_after {iterm name} {
 # and reports the three worst paths before it (5_4_eco_routed_setup.rpt).
 set setup_margin $::env(SETUP_SLACK_MARGIN)
 
+# A buffer between a net and one of its load pins, beside the pin
+proc buffer_before {iterm name} {
+    set block [ord::get_db_block]
+    set net   [$iterm getNet]
+    set inst  [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+    lassign [$iterm getAvgXY] found x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set output [odb::dbNet_create $block ${name}_net]
+    $iterm disconnect
+    $iterm connect $output
+    [$inst findITerm A] connect $net
+    [$inst findITerm X] connect $output
+    return $inst
+}
+
 for {set round 1} {$round <= 3} {incr round} {
     set routed_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
     set routed_spef $::env(RESULTS_DIR)/5_4_eco_routed.spef
@@ -625,7 +641,7 @@ for {set round 1} {$round <= 3} {incr round} {
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || [[$driver getInst] isDoNotTouch]} continue
-        dict set drivers [$net getName] [list $driver "slew at $pin_name"]
+        dict set drivers [$net getName] [list $driver "slew at $pin_name" $pin_name]
     }
     set hold_slack [sta::worst_slack -min]
     set setup_slack [sta::worst_slack -max]
@@ -648,7 +664,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set resized {}
     set buffered 0
     dict for {net_name entry} $drivers {
-        lassign $entry driver reason
+        lassign $entry driver reason load_pin
         set inst   [$driver getInst]
         set master [$inst getMaster]
         set label  "[$inst getName]/[[$driver getMTerm] getName] ([$master getName]), $reason"
@@ -666,6 +682,17 @@ for {set round 1} {$round <= 3} {incr round} {
             }
         }
         set cell [stronger_cell [$master getName] $sram]
+
+        # The strongest buffer still leaves the SRAM pin over the limit, on a
+        # wire of about 400 um (a table's A_DIN[38] in the first 1.3 run), so
+        # a buffer goes beside the pin.
+        if {$cell eq "" && $sram && $load_pin ne ""} {
+            set load [sta::sta_to_db_pin [get_pins $load_pin]]
+            lappend resized [buffer_before $load eco_pin_buffer_${round}_$buffered]
+            incr buffered
+            puts "eco: $label, buffered at the pin"
+            continue
+        }
         puts "eco: $label[expr {$cell ne "" ? ", made $cell" : ", not sized"}]"
         if {$cell ne ""} {
             replace_cell [get_cells [$inst getName]] $cell
