@@ -273,7 +273,10 @@ reviewer simulated the patch against the old and the new RTL function
 over all 2^22 subarray sums and all 65,536 words with no mismatch, proved
 the patch on the old function equal to the new function with Yosys, and
 checked the cell functions against the kit's Liberty and the count of
-rerouted nets. The findings are given in the following table.
+rerouted nets. The findings are given in the following table. The patched
+copy, the patch and the metal change's checks that its rows name left the
+repository with release 1.3, which carries the function in the RTL; they
+remain at the commits of release 1.2.
 
 .. list-table:: Review of release 1.2
    :header-rows: 1
@@ -408,7 +411,8 @@ rerouted nets. The findings are given in the following table.
 
 The kit's main deck was then run on the merged GDS of release 1.2, with the
 tiles' and the SRAMs' whole layouts in place, which sign-off's DRC of the
-top takes as black boxes. Its finding is given in the following table.
+top takes as black boxes, and its extra rules on that of release 1.3. The
+findings are given in the following table.
 
 .. list-table:: Flattened DRC of the merged top
    :header-rows: 1
@@ -425,4 +429,112 @@ top takes as black boxes. Its finding is given in the following table.
      - serious
      - None in releases 1.0 to 1.2, whose base layers are fixed. A base-layer respin parts each pair by at least 1.8 um (NW.b1), from strip P2 (specification, section 10.1). The pending list holds a row for sign-off's ``drc`` with a reason that starts with 'tool:'.
      - ``make drc-flat`` on the merged top, and ``make drc-flat-bad``, in which two SRAMs abutted as in the top fail and the same two 2 um apart pass
-     - open: fails with 16 NW.b and 84 M2.b markers
+     - passed on release 1.3, whose pairs stand 2.10 um apart (G6): no counted marker, 8 of the table SRAM's own layout; releases 1.0 to 1.2 keep 16 NW.b and 84 M2.b markers
+   * - F2
+     - The kit's extra rules on the merged top GDS of release 1.3 give 6 markers of M2.c1 (Metal2 endcap enclosure of Via1, 0.05 um) inside ``RM_IHPSG13_2P_ROWDEC6`` of the sample buffer SRAMs, which the SRAM alone gives in neither orientation and near which the top has no Metal2 or Via1 of its own.
+     - moderate
+     - None yet; the cause is not found. Listed in ``signoff/pending`` under ``drc-extra``.
+     - ``make drc-extra`` on the merged top
+     - open: 6 markers
+
+Release 1.3 respins every mask. Before the first layout run of its top, the
+floorplan change and the fold of release 1.2's function into the RTL, model,
+cases and testbench were read against the specification, the interface and
+the integration notes, with the kit's rule values and the SRAM layout near
+the shared edge. The findings are given in the following table.
+
+.. list-table:: Review of release 1.3
+   :header-rows: 1
+   :widths: 6 30 8 28 28 8
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - G1
+     - The start DEFs of both levels were to be committed whole, with their routed nets, which the requirements keep out of the repository (as in E2).
+     - serious
+     - ``start/`` holds only the header, outline, rows, cells and pins of each 1.2 DEF (``scripts/start_extract.py``), which is what ``[frozen]`` reads for ports, pins, pin order and outline. The sha256 of the whole DEF is kept beside it for reference.
+     - ``make start-check-bad``; ``frozen`` of both sign-off runs
+     - passed: ``frozen`` 4 of 4 at both levels in the release run of 1.3
+   * - G2
+     - The abutted-pair fault of the floorplan check sorted the buffers by y first and took the lower buffers of two pairs, so its target could never pass.
+     - serious
+     - The buffers are sorted by x first.
+     - ``make check-floorplan-top-spacing-bad``
+     - passed in the release run of 1.3
+   * - G3
+     - ``make handoff`` still pointed the tile's spare list at the metal change's list of used spares, which no 1.3 build writes.
+     - serious
+     - The hand-off lists every spare as free unless a list of used spares is given.
+     - ``make handoff``
+     - passed in the release run of 1.3
+   * - G4
+     - The scripts said that the pins' source also kept the flow from placing them again after global placement. The installed flow runs that step anyway.
+     - moderate
+     - The pins are FIRM, which that step leaves in place (it found no pin to place in the first run), and the comments say so. The floorplan check holds every signal pin of the top to the start DEF.
+     - ``make check-floorplan-top``, ``make check-floorplan-top-pins-bad``
+     - passed in the release run of 1.3
+   * - G5
+     - The top's supply pins follow the grid, and could move with the tiles and buffers, 2.10 um south, which ``[frozen]`` would report.
+     - moderate
+     - None needed if they stay. On the placed top of the first run, the 204 TopMetal1 supply pin shapes equal those of the start DEF.
+     - ``frozen`` of the top's sign-off
+     - passed: ``frozen`` at the top in the release run of 1.3
+   * - G6
+     - The gap was derived as NW.b1 less 0.01 um, but some NWells of the SRAM layout reach the shared edge, so the least gap is 1.80 um.
+     - moderate
+     - NW.b1 (1.80 um) rounded up to the 0.42 um track pitch, which still gives 2.10 um. It also clears the wide-metal spacing (0.60 um) and M2.b (0.21 um).
+     - ``make drc-flat``
+     - passed: ``make drc-flat`` in the release run of 1.3, no counted marker
+   * - G7
+     - The top's floorplan no longer places pins by the ranges of specification 10.4, and no check held them to those ranges.
+     - moderate
+     - The pins of release 1.2 lie in those ranges at the 1.3 positions (west test pins at 216.18 to 840.12 um along the tile row of 207.48 to 853.86 um, register bus up to 190.80 um). The floorplan check holds every pin to the start DEF.
+     - ``make check-floorplan-top``
+     - passed in the release run of 1.3
+   * - G8
+     - The README, the integration notes, this record and the pending list still described the patched copy, 280 spares and the abutted pairs as current.
+     - moderate
+     - Rewritten for release 1.3, with release 1.2 kept as history.
+     - none
+     - done
+   * - G9
+     - The interface said that only release 1.1 presents -32768.
+     - minor
+     - Releases 1.0 and 1.1.
+     - none
+     - done
+   * - G10
+     - The tile's settings still give the stack beside the tile as 592.72 um, now 594.82 um.
+     - minor
+     - Left, because the comment lies in the part of the settings whose text the tile's stage hashes read, and the specification gives the new stack.
+     - none
+     - open
+   * - G11
+     - The 2.10 um gaps are open to routing, where sign-off's DRC sees the SRAMs only as black boxes.
+     - minor
+     - No blockage. Sign-off's DRC checks spacing to the SRAMs' metal, and ``make drc-flat`` checks every layer of the merged layout.
+     - ``make drc-flat``
+     - passed: ``make drc-flat`` in the release run of 1.3, no counted marker
+   * - G12
+     - The hand-off spare list named only the polarity of each tie, and each polarity now has two ties.
+     - minor
+     - Each tied input also gives its tie's net.
+     - ``make handoff``
+     - passed in the release run of 1.3
+   * - G13
+     - The saturation fold: ``scaled()`` against specification 5.3 over about 3 million sums, every sum within 5,000 of the 16-bit rails included; the model tests; the generator against the committed cases; no 0x8000 word in the saturate case, both rails of I and Q reached.
+     - note
+     - None needed.
+     - ``make ci`` (model tests, cases), sign-off ``bench``
+     - passed
+   * - G14
+     - The top's ECO stage (setup repair in the routed round) and the extra-rule DRC targets changed in the same release and were not part of this reading.
+     - note
+     - Judged by their runs.
+     - the release run
+     - passed: both levels ``SIGNOFF PASS`` in the release run of 1.3
+

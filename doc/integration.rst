@@ -29,8 +29,13 @@ manifest beside them names the commit.
 
 Release 1.2 changes the tile's output saturation in its metal and via layers
 alone and is signed off at both levels at commit 714f310 (section 10). The
-merged layout of both releases breaks two of the kit's rules where the
+merged layout of releases 1.0 to 1.2 breaks two of the kit's rules where the
 sample buffer SRAMs abut; sign-off does not count those markers (section 9).
+
+Release 1.3 respins every mask of both levels from the RTL, which now
+carries the saturation of release 1.2, and parts the sample buffer SRAMs of
+each pair by 2.10 um. The outline, pins and pin order of both levels are
+those of release 1.2 (section 11).
 
 2. Outline and pins
 ===================
@@ -50,7 +55,7 @@ Core of bf_top        2,490.24 x 1,239.84   4.80 um inside the west and
                       um                    east edges, 3.78 um inside the
                                             south and north edges
 Outline of bf_tile    579.36 x 646.38 um    placed R0 at x = 31.68 +
-                                            619.20 t, y = 209.58 um
+                                            619.20 t, y = 207.48 um
 ====================  ====================  ===============================
 
 2.2 Pins of bf_top
@@ -127,6 +132,8 @@ Level      Limit       Measured            Run
 =========  ==========  ==================  ===================================================
 bf_tile    1.5%        0.085% (1.02 mV)    Release run at dfaf387, tile sign-off
 bf_top     1.5%        0.55% (6.6 mV)      Release run at dfaf387, top sign-off
+bf_tile    1.5%        0.071% (0.85 mV)    Release run of 1.3, tile sign-off
+bf_top     1.5%        0.53% (6.3 mV)      Release run of 1.3, top sign-off
 =========  ==========  ==================  ===================================================
 
 4. Clocks
@@ -151,23 +158,24 @@ table, from the pin to the registers of all levels.
 ========================================  ===========  ===========  ==========
 Figure                                    Slow         Fast         Limit
 ========================================  ===========  ===========  ==========
-Latest insertion, ``clk``                 3.537 ns     1.461 ns     5.1 ns
-Mean insertion, all ``clk`` registers     3.236 ns     1.329 ns     none
-Mean insertion, top's ``clk`` registers   3.268 ns     1.351 ns     none
-Mean insertion, ``reg_clk`` registers     3.337 ns     1.376 ns     none
-Port registers of ``clk``                 3.143 to     1.292 to     none
-                                          3.354 ns     1.389 ns
-Skew, all ``clk`` registers               0.381 ns     0.158 ns     0.6 ns
+Latest insertion, ``clk``                 3.497 ns     1.431 ns     5.1 ns
+Mean insertion, all ``clk`` registers     3.146 ns     1.294 ns     none
+Mean insertion, top's ``clk`` registers   3.210 ns     1.330 ns     none
+Mean insertion, ``reg_clk`` registers     3.274 ns     1.349 ns     none
+Port registers of ``clk``                 3.118 to     1.289 to     none
+                                          3.272 ns     1.355 ns
+Skew, all ``clk`` registers               0.450 ns     0.173 ns     0.6 ns
 ========================================  ===========  ===========  ==========
 
-The figures come from the flat timing check of the release run (Release
-run at dfaf387, 2026-12-24), and the port registers' range is the mean
+The figures come from the flat timing check of the release run of 1.3
+(runs, 2026-12-25-release-1.3), and the port registers' range is the mean
 of all registers plus the least and greatest offsets that the same run
 lists for them. The port budgets count from the clock arrival at a register
 near the mean of the top's own registers in the constraints. The chip
 should therefore balance its registers that face the block's ports against
-3.27 ns (slow) and 1.35 ns (fast) of ``clk`` insertion, and 3.34 ns and
-1.38 ns of ``reg_clk`` insertion.
+3.21 ns (slow) and 1.33 ns (fast) of ``clk`` insertion, and 3.27 ns and
+1.35 ns of ``reg_clk`` insertion. Release 1.1 and 1.2 gave 3.27 ns and
+1.35 ns of ``clk`` and 3.34 ns and 1.38 ns of ``reg_clk`` insertion.
 
 5. Resets
 =========
@@ -201,7 +209,8 @@ synchronizers and opens every clock gate, and ``scan_en`` = 1 selects shift.
 In functional operation the chip holds both at 0. Shift runs at 25 MHz on
 both clock pins, and every flip-flop shifts on the rising edge of its pin.
 Every chain stays within one clock domain and none is inverted. The chains
-of release 1.1 are given in the following table.
+of release 1.3, whose lengths equal those of release 1.1, are given in the
+following table.
 
 =====================  ===========  ===============  =====================================
 ``scan_in[n]``,        Clock        Flip-flops       Path
@@ -237,9 +246,9 @@ pseudo-random pattern through all chains at once, measures each chain's
 length and inversion from the returned stream, and fails unless both equal
 the list. Buffers, hold buffers and delay cells on the scan paths are
 modelled without delay, and fill cells, decoupling cells and antenna diodes
-as empty cells. In the release run of release 1.1 (at dfaf387) all four
-chains of the tile and all 22 of the top shifted at their listed lengths,
-and each level's 20 spare flip-flops were outside every chain.
+as empty cells. In the release runs of releases 1.1 (at dfaf387) and 1.3
+all four chains of the tile and all 22 of the top shifted at their listed
+lengths, and each level's 20 spare flip-flops were outside every chain.
 
 6.2 SRAM pins
 -------------
@@ -288,10 +297,11 @@ part of its layout and need nothing from the chip.
 ---------------
 
 Each level holds 20 clusters of spare cells for changes in the metal
-layers alone, 280 cells per level. A cluster contains two NAND2, two NOR2,
+layers alone, 320 cells per level. A cluster contains two NAND2, two NOR2,
 two inverters, a buffer, a 2:1 multiplexer, an AOI21, an OAI21, an XOR2 and
-a scan flip-flop with reset (``sg13g2_sdfrbpq_1``), with one tie cell of
-each polarity holding every input. Outputs are open. The clusters lie on a
+a scan flip-flop with reset (``sg13g2_sdfrbpq_1``), with two tie cells of
+each polarity holding every input, so that no tie drives more than the
+kit's fanout limit of 8. Outputs are open. The clusters lie on a
 grid over the standard-cell area and closer together at the likely places
 of a late change, as given in the following table (specification, section
 10.8).
@@ -311,10 +321,8 @@ RESET_B tied high and D, SCD and SCE tied low, and is in no scan chain. The
 combinational spares and the ties are ``dont_touch`` in the databases. A
 change that uses a spare gate breaks its input from the tie and joins its
 output in metal. Every level's list of spares (instance, cell, location,
-tied inputs) is in the hand-off as ``LEVEL_spares.txt`` (section 8.1).
-Release 1.2 uses 30 of the tile's spares in clusters 02 and 12 to 15
-(section 10.3), and its list marks them. No NOR2 is left in clusters 12 to
-15, and no NAND2 in clusters 12 and 13.
+tied inputs with the net of each tie) is in the hand-off as
+``LEVEL_spares.txt`` (section 8.1). Every spare of release 1.3 is free.
 
 8. Hand-off views
 =================
@@ -522,17 +530,16 @@ The views leave out the following, which the chip must allow for.
   -40 C.
 * The GDS holds no metal fill, which is left to the chip's fill step.
 * Each level's DRC checked that level alone and passed with the kit's main
-  and extra rules (Release runs at 5ae38c3 and dfaf387, 2026-12-24, whose
-  reports give the same black-box notes; the kept shapes were counted in
-  the first). The tile's run
-  covered its whole layout. The top's run treated the tiles and the SRAMs as
-  black boxes and kept, inside each tile outline, only the tile's Metal5
-  straps and the Metal2 and Metal3 at its pins, so the spacing of the top's
-  wires to the rest of the tile's layout near its outline was not checked
-  there. The kit's main deck on the merged GDS of release 1.2 (Flattened
-  DRC of the merged top, 2026-12-25) found no marker in or beside the
-  tiles, and 100 where the sample buffer SRAMs abut (section 9). Density was
-  checked at neither level.
+  and extra rules (Release runs at 5ae38c3, dfaf387 and of 1.3). The tile's
+  run covered its whole layout. The top's run treated the tiles and the
+  SRAMs as black boxes and kept, inside each tile outline, only the tile's
+  Metal5 straps and the Metal2 and Metal3 at its pins, so the spacing of the
+  top's wires to the rest of the tile's layout near its outline was not
+  checked there. The kit's main deck on the merged GDS, with the tiles' and
+  the SRAMs' whole layouts in place (``make drc-flat``), found 100 markers
+  where the sample buffer SRAMs of release 1.2 abut (section 9) and
+  none on release 1.3 beyond the 8 that the table SRAM's layout gives alone
+  (Release run of 1.3). Density was checked at neither level.
 * Each level's SPEF covers its own nets. The tiles' parasitics are in the
   tile's SPEF, to be read once for each of ``u_tile0`` to ``u_tile3``.
   The slow and fast SPEFs hold the scaled capacitance only in their
@@ -545,37 +552,30 @@ The views leave out the following, which the chip must allow for.
 9. Open misses
 ==============
 
-One miss is open, in the base layers of every release: the sample buffer
-SRAMs stand in pairs back to back, one in N and one in FS with abutting
-outlines, and at the shared edge of each pair the two kit layouts bring
-their NWell within 0.01 um (NW.b, 0.62 um) and their Metal2 within 0.06 um
-(M2.b) of each other. The kit's main deck on the merged GDS of release 1.2
-counts 16 NW.b and 84 M2.b markers there, once per cell variant (Flattened
-DRC of the merged top, 2026-12-25); the same two SRAMs 2 um apart give
-none. Sign-off's DRC of the top takes the kit's SRAMs as black boxes and
-does not count these markers, so both releases give ``SIGNOFF PASS``; the
-project's pending list holds the one row for it, with the flattened DRC
-(``make drc-flat``) standing in, which fails. The chip's DRC of the merged
-layout will report the same markers. They can be mended only by a
-base-layer respin that parts each pair by at least 1.8 um (NW.b1), for
-which strip P2 has room (specification, section 10.1).
+Up to release 1.2 the sample buffer SRAMs stood in pairs back to back, one
+in N and one in FS with abutting outlines, and at the shared edge of each
+pair the two kit layouts brought their NWell within 0.01 um (NW.b) and
+their Metal2 within 0.06 um (M2.b) of each other. The kit's main deck on
+the merged GDS of release 1.2 counted 16 NW.b and 84 M2.b markers there
+(Flattened DRC of the merged top, 2026-12-25). Sign-off's DRC of the top
+takes the kit's SRAMs as black boxes and did not count them, so releases
+1.0 to 1.2 gave ``SIGNOFF PASS``, and the chip's DRC of their merged
+layout will report the markers. Release 1.3 parts each pair by 2.10 um
+(section 11), and the same deck on its merged GDS finds no marker beyond
+the 8 that the table SRAM's own layout gives alone (Release run of 1.3),
+as two SRAMs 2.10 um apart give none (``make drc-flat-bad``).
 
-No other check of either level's sign-off and no other check of the
-project's own is open (Release runs at dfaf387, 2026-12-24, and at 714f310,
-2026-12-25). The earlier release run at a19e14c left one capacitance pin
-of the top and two flat-timing figures open; the top's ECO stage closed
-them (ECO trials, 2026-12-24). The first sign-off of the top with spare
-cells left four capacitance pins and 39 slew pins open after the ECO's
-full reroute; the ECO's routed round closed them (Spare cells and the
-ECO's routed round, 2026-12-24).
-
-
+One miss is open in release 1.3. The kit's extra rules on the merged GDS
+(``make drc-extra``) give 6 markers of M2.c1 (Metal2 endcap enclosure of
+Via1, 0.05 um) inside the row decoder cell ``RM_IHPSG13_2P_ROWDEC6`` of the
+sample buffer SRAMs. The SRAM alone gives none in either orientation, and
+no shape of the top's own lies within 0.6 um of them, so their cause is not
+known (Release run of 1.3). The chip's DRC with the extra rules may report
+them. No other check of either level's sign-off and no other check of the
+project's own is open in the release run of 1.3.
 
 10. Release 1.2
 ===============
-
-10.1 Change of function
------------------------
 
 Release 1.2 saturates each scaled subarray sum to -32767 to 32767 in place
 of -32768 to 32767, for I and Q (specification section 5.3). A sum that
@@ -584,151 +584,92 @@ so the word 0x8000 no longer appears on ``out_iq``. Every other output
 word, the latency, the throughput, the ports and the registers are as in
 release 1.1.
 
-The change is made in the metal and via layers of the tile alone. Every
-base layer of both levels (active, poly, wells, implants, contact) and the
-top's own layout are those of release 1.1, so the chip's base masks of
-release 1.1 stand, and the four tiles of the top carry the same change.
+Release 1.2 made the change in the metal and via layers of the tile alone,
+on 30 spare cells of release 1.1 in clusters 02 and 12 to 15, and kept
+every base layer of both levels and the top's own layout. Metal1 to Metal4
+and Via1 to Via3 changed. It was built from the 1.1 databases in a patched
+copy of the repository and is signed off at commit 714f310 (runs,
+2026-12-25-release-1.2-signed): both levels gave ``SIGNOFF PASS``, with the
+frozen layout against release 1.1, and the patched endpoints ``sum_iq[0]``
+and ``sum_iq[16]`` had +0.402 ns and +0.406 ns of setup slack at the slow
+corner. ``make signoff`` at that commit rebuilds it, and its section 10 of
+these notes gives the patch, the masks and the views in full. Its merged
+layout keeps the abutted SRAM pairs of releases 1.0 and 1.1 (section 9).
 
-10.2 Build
-----------
+11. Release 1.3
+===============
 
-The RTL, model and tests of this repository stay those of release 1.1, and
-its flow rebuilds the 1.1 databases. The change to the RTL, model, cases
-and testbench is the patch ``eco/saturation.patch``. ``make eco-src``
-applies it to a copy of the repository beside the checkout (the checkout's
-folder name with ``-eco`` added), where the change is built and signed off
-with ``FLOW_FROM=start``:
+11.1 Change
+-----------
 
-* each level starts from the final DEF that the flow of this repository
-  writes, and ``scripts/start_check.sh`` holds it to the sha256 of the 1.1
-  release run (``eco/start.sha256``), so that a database other than the
-  released one fails (``make start-check-bad``);
-* the tile's patch (``flow/bf_tile/patch.tcl``) rewires spare cells in the
-  start database, and the 72 nets whose pins change are routed while every
-  other wire is held as it was (``flow/lib/eco_route.py``,
-  ``flow/lib/def_splice.py``);
-* the top is its 1.1 DEF read with the patched tile's abstract, and its GDS
-  holds the patched tile's GDS;
-* sign-off runs with ``signoff/bf_tile_eco.toml`` and
-  ``signoff/bf_top_eco.toml``, which include the levels' own configurations
-  and add the frozen layout and the targets of the change, and every check
-  of ``make signoff`` runs on the patched databases.
+Release 1.3 respins every mask of both levels. It is built by the full flow
+from the RTL, which now carries the symmetric saturation of release 1.2
+(section 10), so its function, latency, throughput, ports and registers
+are those of release 1.2. The respin parts the two sample buffer SRAMs of
+each pair by 2.10 um, which mends the NW.b and M2.b markers of section 9.
+The gap is the kit's NW.b1 (1.80 um, NWells on different nets) rounded up
+to the 0.42 um track pitch, and comes from strip P2 between the tiles and
+the delay tables (specification, section 10.1). The tiles, strip P1 and
+the lower buffer of each pair move 2.10 um south, and the upper buffers,
+the delay tables and the feeder strip keep their places, as given in the
+following table.
 
-``make signoff`` builds the 1.1 layouts and then the change. ``make
-eco-handoff`` writes the hand-off of release 1.2 into
-``build/handoff`` of that copy.
+=======================  ===========================  ===========================
+Macro                    Lower left corner, 1.2       Lower left corner, 1.3
+=======================  ===========================  ===========================
+tile t                   31.68 + 619.20 t, 209.58     31.68 + 619.20 t, 207.48
+buffer, lane 2t+1        31.68 + 619.20 t, 916.02     31.68 + 619.20 t, 913.92
+buffer, lane 2t          31.68 + 619.20 t, 1,052.99   31.68 + 619.20 t, 1,052.99
+delay tables             238.56 and 1,476.96, 20.16   238.56 and 1,476.96, 20.16
+=======================  ===========================  ===========================
 
-10.3 Patch
-----------
+11.2 Interface to the chip
+--------------------------
 
-In the 1.1 tile the output register ``u_subarray.sum_iq`` holds I in bits
-31 to 16 and Q in bits 15 to 0, and the D net of each bit carries the old
-saturated word. For each word, with D0 to D15 its old D nets, the new bit 0
-is
+The outline, the signal pins (their shapes, layers and places) and the pin
+order of both levels are those of release 1.2. The top's floorplan places
+its signal pins from release 1.2's final DEF, and sign-off's ``frozen``
+check compares ports, pins, pin order and outline of each level with that
+DEF (``start/``). The top's 204 TopMetal1 supply pin shapes are those of
+release 1.2 as well. The chip's floorplan, the outline and pins of the
+block's abstract and the supply connections of section 3 therefore stay as
+they are. The timing
+models, netlists and parasitics are those of the new layout, and the clock
+insertion that the chip balances against moves by up to 0.07 ns
+(section 4).
 
-   d0 = D0 | (D15 & !(D1 | D2 | ... | D14))
+Every mask differs from release 1.2, so the chip takes the whole GDS of
+release 1.3 and reruns its DRC, LVS and fill. Test patterns must be
+generated from the netlists of release 1.3, since the scan chains were
+built anew. Each spare cluster now has two ties of each polarity (section
+7.2), and every spare is free.
 
-which changes only the word 0x8000, into 0x8001. Bits 1 to 15 keep their
-nets. The function is four gates deep after the old D nets: NOR of pairs of
-D1 to D14, NAND of pairs of those (the last with D15), OR of the NANDs on a
-multiplexer, and an OAI21 with the inverted D0. An AOI21 with A2 tied high
-and an OAI21 with B1 tied high serve as NOR gates.
+11.3 Figures
+------------
 
-Each word takes 15 spare cells, 30 in all, as given in the following table.
-No cell is added, removed, moved or resized. The I word takes four cells of
-the grid cluster 02, which lies beside the I word's saturation logic,
-because the outputs of four cells of clusters 14 and 15 lie under wires of
-other nets that the change may not move.
+The release run of 1.3 (runs, 2026-12-25-release-1.3) gives the figures in
+the following table against release 1.2. Both levels give ``SIGNOFF PASS``
+with ``frozen`` among the checks.
 
-=======  ===========================  ==========  ==============================================
-Cluster  Place (um)                   Word        Cells used
-=======  ===========================  ==========  ==============================================
-02       480, 87                      I           NOR2, NAND2 (2), MUX2
-12       398, 23                      Q           NOR2 (2), AOI21, NAND2 (2), MUX2, INV, OAI21
-13       431, 4                       Q           NOR2 (2), AOI21, OAI21, NAND2 (2), MUX2
-14       488, 4                       I           NOR2 (2), AOI21, NAND2, MUX2, INV, OAI21
-15       524, 38                      I           NOR2 (2), AOI21, NAND2
-=======  ===========================  ==========  ==============================================
+=====================================  ==========  ==========  ==========  ==========
+Figure                                 Tile 1.2    Tile 1.3    Top 1.2     Top 1.3
+=====================================  ==========  ==========  ==========  ==========
+Placed cells                           13,823      13,974      13,874      14,021
+Spare cells                            280         320         280         320
+Setup slack, slow corner               +0.342 ns   +0.318 ns   +0.057 ns   +0.565 ns
+Hold slack, fast corner                +0.056 ns   +0.054 ns   +0.030 ns   +0.019 ns
+Power                                  9.21 mW     9.24 mW     75.99 mW    77.00 mW
+Static IR drop                         0.085%      0.071%      0.55%       0.53%
+Flat setup, slow corner                                        +0.057 ns   +0.351 ns
+Flat hold, fast corner                                         +0.027 ns   +0.019 ns
+Flat clock skew, slow corner                                   0.381 ns    0.450 ns
+Markers of the kit's deck, merged top                          100         none
+=====================================  ==========  ==========  ==========  ==========
 
-The patch changes the pins of 72 nets: the 32 old D nets (each gains an
-input, and the bit-0 nets lose the flip-flop), 30 new nets, and the tie
-nets of the five clusters. These 72 nets are routed mainly on Metal2 and
-Metal3, with short Metal4 pieces on eight of them, in 3,337 um of wire
-against 1,847 um before (the new nets from 3 to 90 um).
-The longest is Q's D15, which already ran 330 um from its driver in 1.1.
-``build/flow/bf_tile/eco/lengths.txt`` in the change's copy lists every
-net.
-
-10.4 Masks
-----------
-
-``make mask-compare`` compares the top's GDS of release 1.2 with that of
-release 1.1 by an XOR of each layer, and fails when a base layer or a layer
-outside ``flow/bf_tile/eco.layers`` differs (``make mask-compare-bad``).
-The layers that change are Metal1, Via1, Metal2, Via2, Metal3, Via3 and
-Metal4. Metal1 changes only in the enclosures of new Via1 cuts at the cell
-pins. Metal4 and Via3 change because four of the rerouted nets (the I
-word's D nets of bits 16, 17, 18 and 20) ran on Metal4 in release 1.1, and
-because the router put short Metal4 pieces on eight rerouted nets. Via4, Metal5, TopVia1, TopMetal1, TopVia2,
-TopMetal2 and every base layer are unchanged.
-
-10.5 Views
-----------
-
-The tile's LEF abstract of release 1.2 holds the same pins and
-obstructions as that of release 1.1, in another order. The tile's Liberty
-models differ in 156 values at the slow corner, on the outputs
-``sum_iq[31:0]`` and the inputs ``feed_inc_b[15:8]``, by up to about 6 ps:
-the wires of those pins run beside rerouted nets and see other coupling.
-The top's sign-off and flat timing of release 1.2 use these models. The
-top's own LEF and Liberty are written from the top of release 1.2 as
-before.
-
-10.6 Test
----------
-
-The scan chains, their order and lengths, and the spare flip-flops are
-those of release 1.1 (section 6.1). The patched cells are outside every
-chain and only the capture into ``sum_iq[0]`` and ``sum_iq[16]`` goes
-through them, so test patterns for the tiles must be generated from the
-netlist of release 1.2. The tied inputs of the used spares add faults that
-no pattern can test. The hand-off's spare lists mark the used spares, give
-the net that each drives, and count the free ones by kind.
-
-10.7 Chip integration
----------------------
-
-The chip keeps the base masks of release 1.1 and takes the seven changed
-layers of section 10.4 from the GDS of release 1.2. The block's outline,
-pins, abstract, supply connections and pin limits are unchanged. The chip
-must rerun its DRC and LVS with the GDS and netlists of release 1.2, and its
-metal fill on the changed layers over the tiles, since the block's GDS holds
-no fill. Its DRC will show the NW.b and M2.b markers at the abutted SRAM
-pairs of section 9, which release 1.2 keeps from release 1.1.
-
-10.8 Sign-off
--------------
-
-In the trial run of the change (runs, 2026-12-24-release-1.2-trial) both
-levels gave ``SIGNOFF PASS``, with the frozen layout, ``equiv`` against the
-synthesis of the patched RTL, and the 200-drop test on the final netlists
-among the checks. No cell was added, removed, moved or resized at either
-level, and the tile rerouted its 72 nets. The tile's setup and hold slack
-(+0.342 ns at slow, +0.056 ns at fast), the top's (+0.057 ns and +0.030 ns)
-and the IR drop are those of release 1.1. The patched endpoints
-``sum_iq[0]`` and ``sum_iq[16]`` lost about 0.9 ns of setup slack at the
-slow corner, to +0.402 ns and +0.406 ns. The top's power rose from 75.97 mW
-to 75.99 mW. Flat timing of the top across the patched tiles passed with
-setup +0.057 ns at the slow corner and hold +0.027 ns at the fast corner, as in
-release 1.1.
-
-The release run from a clean clone at commit 96f9ba0 gave the same
-figures and ``SIGNOFF PASS`` at both levels, also with ``signoff run
---release``, but its hand-off stopped on the commit name of the patched
-copy (runs, 2026-12-25-release-1.2). A clean run at commit 714f310 with an
-empty build folder, which rebuilt release 1.1 from the RTL, then passed
-every step with the same figures, and ``signoff run --release`` gave
-``SIGNOFF PASS`` at both levels (runs, 2026-12-25-release-1.2-signed):
-release 1.2 is signed off at 714f310. The flattened DRC, added after that
-run, fails on the abutted SRAM pairs that release 1.2 keeps from release
-1.1 (section 9).
+The top's worst setup path of release 1.2 ran from ``u_regs.access_address[2]``
+on ``reg_clk`` to a delay table port's read data at +0.057 ns. In release
+1.3 the worst path from that register has +0.734 ns at sign-off, and the
+top's worst path, from a table port's capture register to its read data,
++0.565 ns.
+The flat clock skew rose from 0.381 ns to 0.450 ns, within the 0.6 ns limit,
+and every port register lies within 0.126 ns of its clock's mean.

@@ -76,7 +76,12 @@ Date        Run                              Stage       WNS (ns)  TNS (ns)  Hol
 2026-12-25  bf_top, release 1.2 (96f9ba0)    final       +0.057    0.00      +0.030    0         0      244,476
 2026-12-25  bf_tile, release 1.2 (714f310)   final       +0.342    0.00      +0.056    0         0      235,578
 2026-12-25  bf_top, release 1.2 (714f310)    final       +0.057    0.00      +0.030    0         0      244,476
-2026-12-25  bf_top 1.2, flattened DRC       final       not run   not run   not run   not run   100    not recorded
+2026-12-25  bf_top 1.2, flattened DRC        final       not run   not run   not run   not run   100    not recorded
+2026-12-25  bf_tile 1.3, first layout        final       +0.318    0.00      +0.054    0         0      236,485
+2026-12-25  bf_top 1.3, first layout         final       +0.558    0.00      +0.019    0         0      not recorded
+2026-12-25  bf_tile, release 1.3 (c411ff3)   final       +0.318    0.00      +0.054    0         0      236,485
+2026-12-25  bf_top, release 1.3 (c411ff3)    final       +0.565    0.00      +0.019    0         0      246,448
+2026-12-25  bf_top 1.3, flattened DRC        final       not run   not run   not run   not run   0      not recorded
 ==========  ===============================  ==========  ========  ========  ========  ========  =====  ============
 
 The last two bf_tile rows and the routed bf_top row give sign-off figures
@@ -115,3 +120,7 @@ signs it off, in ``2026-12-25-release-1.2-signed.rst``. The row "flattened
 DRC" is the kit's main deck on the merged GDS of the top
 (``2026-12-25-drc-flat.rst``), whose DRC column counts the markers at the
 abutted SRAM pairs; its timing columns were not run.
+The first layout of release 1.3 (``2026-12-25-release-1.3-first.rst``)
+failed sign-off's electrical check on one SRAM input of the top, and four
+checks of its top run were not judged; its figures are sign-off's. Release 1.3 and
+the flattened DRC of its merged top are in ``2026-12-25-release-1.3.rst``.

@@ -13,84 +13,80 @@ cycle. The block has two levels: the tile `bf_tile`, hardened once and placed
 four times, and the top `bf_top` with the tiles, ten SRAM macros, the
 sequencer, the AXI4-Lite register bus and the output collector.
 
-![bf_top after routing](runs/bf_top-spares.png)
+![bf_top of release 1.3 after routing](runs/bf_top-1.3.png)
 
-The picture shows the routed `bf_top` of the release run (2,500 x 1,250 um,
+The picture shows the routed `bf_top` of release 1.3 (2,500 x 1,250 um,
 fill cells included): the eight sample buffers in pairs along the north,
 the four tiles, the two delay tables in the south band, and the 20 spare
 clusters as red squares, drawn by `scripts/layout_picture.py` from the
-final database.
+final database of the release run (`runs/2026-12-25-release-1.3.rst`).
+The 2.10 um between the buffers of each pair is below the picture's
+resolution; `runs/bf_top-1.3-pair.png` shows one pair's gap.
 
-**Release 1.2** saturates the subarray sums to -32767 to 32767, so that the
-output word 0x8000 no longer appears (specification section 5.3). The change
-is made in the tile's metal and via layers alone, on 30 spare cells of
-release 1.1, and every base layer of both levels and the top's own layout
-are those of release 1.1 (integration notes, section 10). It is built from
-the 1.1 databases in a patched copy of this repository: the RTL and tests
-here stay those of release 1.1, and the change to them is the patch in
-`eco/`. **Release 1.2 is signed off at commit `714f310`**
-(`runs/2026-12-25-release-1.2-signed.rst`): a clean clone with an empty
-build folder ran `make signoff`, which rebuilt release 1.1 from the RTL and
-then built, signed off and checked the change in its patched copy. Both
-levels gave `SIGNOFF PASS`, with `frozen` against release 1.1, `equiv`
-against the synthesis of the patched RTL and the 200-drop test on the final
-netlists among the checks; all 33 steps of the copy and both of the
-checkout passed, and `signoff run --release` gave `SIGNOFF PASS` at both
-levels. The flattened DRC of the merged top
-(`make drc-flat`), added after that run, fails on release 1.2, whose top
-keeps the floorplan of every release before it: the sample buffer SRAMs abut in pairs, and their NWell
-and Metal2 come too near each other at the shared edge. That is a fault of
-the base layers, which a metal change cannot mend (known weaknesses); it
-is listed in `signoff/pending` with a reason that starts with 'tool:',
-since sign-off's DRC takes the kit's SRAMs as black boxes and leaves those
-markers uncounted.
+**Release 1.3** respins every mask of both levels. It is built by the full
+flow from the RTL, which now carries the symmetric saturation of release
+1.2 (-32767 to 32767, specification section 5.3) as the design, and it
+parts the two sample buffer SRAMs of each pair by 2.10 um, the kit's NW.b1
+rounded up to the track pitch, so that the merged layout meets NW.b and
+M2.b at their facing edges (specification section 10.1). The outline, pins
+and pin order of both levels are those of release 1.2, and sign-off's
+`frozen` check holds each level to release 1.2's final DEF (`start/`).
+Each spare cluster has two ties of each polarity, so that no tie drives
+more than the kit's fanout of 8, and the top's ECO stage repairs setup on
+the extracted routed wires and buffers an SRAM input beside its pin when
+the strongest driver leaves it over its slew limit (integration notes,
+section 11).
 
-The following table gives the figures of the release run at `714f310`
-against release 1.1. They equal those of the change's trial run
-(`runs/2026-12-24-release-1.2-trial.rst`) and of the release run at
-`96f9ba0` (`runs/2026-12-25-release-1.2.rst`), whose hand-off failed.
+**Release 1.3 is the design at commit `c411ff3` and is signed off at both
+levels** (`runs/2026-12-25-release-1.3.rst`). A clean clone of `c411ff3`
+with an empty build folder ran `make signoff`, which built both levels from
+the RTL, signed them off and ran every check of the project's own: all 34
+steps passed, and it exited with 0. `bf_tile` gave
+`SIGNOFF PASS` with 29 checks and `bf_top` with 31, `frozen` against
+release 1.2 among them, and `signoff run --release` then gave `SIGNOFF PASS`
+at both levels (30 and 32 checks). The kit's main deck on the merged top
+(`make drc-flat`) passes: no marker beyond the 8 that the kit's table
+SRAM gives alone, where release 1.2 had 100 at the abutted pairs. The run recorded its figures (`SIGNOFF_RECORD=1`),
+since they differ from release 1.2's by more than the record check allows,
+and the commit after `c411ff3` carries them. The kit's extra rules on the
+merged top (`make drc-extra`, run once on this release) give 6 markers of
+M2.c1 inside a row decoder cell of the sample buffer SRAMs, whose cause was
+not found; `signoff/pending` lists them, and they stay open (known
+weaknesses).
 
-| Figure | bf_tile 1.1 | bf_tile 1.2 | bf_top 1.1 | bf_top 1.2 |
+The following table gives the figures of the release run against release
+1.2.
+
+| Figure | bf_tile 1.2 | bf_tile 1.3 | bf_top 1.2 | bf_top 1.3 |
 |---|---|---|---|---|
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` (frozen, equiv, 200-drop gate simulation included) | `SIGNOFF PASS` | `SIGNOFF PASS` (frozen included) |
-| Cells added, removed, moved, resized | | 0, 0, 0, 0 | | 0, 0, 0, 0 |
-| Spare cells used, nets rerouted | | 30, 72 | | none, 0 |
-| Setup, slow corner | +0.342 ns | +0.342 ns | +0.057 ns | +0.057 ns |
-| Setup of `sum_iq[0]` and `[16]` | +1.274, +1.356 ns | +0.402, +0.406 ns | | |
-| Hold, fast corner | +0.056 ns | +0.056 ns | +0.030 ns | +0.030 ns |
-| Power | 9.21 mW | 9.21 mW | 75.97 mW | 75.99 mW |
-| Changed masks | | Metal1, Via1, Metal2, Via2, Metal3, Via3, Metal4 | | none of its own |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` (frozen included) | `SIGNOFF PASS` | `SIGNOFF PASS` (frozen included) |
+| Placed cells, spares among them | 13,823, 280 (30 used) | 13,974, 320 | 13,874, 280 | 14,021, 320 |
+| Setup, slow corner | +0.342 ns | +0.318 ns | +0.057 ns | +0.565 ns |
+| Hold, fast corner | +0.056 ns | +0.054 ns | +0.030 ns | +0.019 ns |
+| Flat setup, flat hold | | | +0.057 ns, +0.027 ns | +0.351 ns, +0.019 ns |
+| Power | 9.21 mW | 9.24 mW | 75.99 mW | 77.00 mW |
+| Static IR drop | 0.085% | 0.071% | 0.55% | 0.53% |
+| Markers of the kit's deck on the merged top | | | 100 (16 NW.b, 84 M2.b) | none (8 of the table SRAM's own layout, not counted) |
+| Masks changed against release 1.2 | | every layer | | every layer |
 
-**Release 1.1** is the design at commit `dfaf387`, and every figure below
-comes from its release run (`runs/2026-12-24-release-1.1.rst`): `make
-signoff` and `make handoff` from a clean checkout with an empty build
-folder, without recording, so that the hand-off manifests name the clean
-commit. **Both levels are signed off:** `bf_tile` and `bf_top` each give
-`SIGNOFF PASS`, and every check of the project's own passes, flat timing
-with its clock figures included. `signoff run --release` gives
-`SIGNOFF PASS` at both levels at the same commit. `signoff/pending` was
-empty at that commit; it now holds the one 'tool:' row of the flattened DRC
-(known weaknesses). Release 1.1 changes no RTL. It adds to release 1.0:
+**Release 1.2** (commit `714f310`, `runs/2026-12-25-release-1.2-signed.rst`)
+made the symmetric saturation in the tile's metal and via layers alone, on
+30 spare cells of release 1.1, in a patched copy of the repository, and is
+signed off at both levels. Its merged top, like those of releases 1.0 and
+1.1, breaks NW.b and M2.b where the sample buffer SRAMs abut (16 and 84
+markers, `runs/2026-12-25-drc-flat.rst`), which sign-off's DRC does not
+count. **Release 1.1** (commit `dfaf387`, `runs/2026-12-24-release-1.1.rst`)
+added the spare cells, the ECO's routed round and the hand-off constraints
+and chain lists to release 1.0 (commit `5ae38c3`,
+`runs/2026-12-24-release-signed.rst`), and is signed off at both levels.
+The earlier release run at `a19e14c` (`runs/2026-12-24-release.rst`) was
+not signed off. `make signoff` at a release's commit, from a clean clone
+with an empty build folder, rebuilds that release.
 
-* 20 clusters of spare cells at each level, 280 cells, for changes in the
-  metal layers alone (specification, section 10.8), with their lists in the
-  hand-off;
-* a routed round in the top's ECO stage, which extracts the rerouted top
-  and strengthens or buffers the drivers that the reroute left near a
-  limit (`runs/2026-12-24-spares.rst`);
-* hand-off constraints of each mode and corner that read without the
-  sign-off tool, checked by timing each level from the hand-off files
-  alone; sign-off's own parasitics of each corner; pin limits and leakage
-  in the top's timing model; and a list of every scan chain, against which
-  the scan shift of both final netlists is checked (integration notes,
-  sections 6.1 and 8).
-
-Release 1.0 (commit `5ae38c3`, `runs/2026-12-24-release-signed.rst`) stays
-recorded, as does the earlier release run at `a19e14c`, not signed off
-(`runs/2026-12-24-release.rst`).
-
-**RTL freeze.** The files in `rtl/` are unchanged since commit `42eefc0`.
-An RTL change needs a reason from a report, a review or a failing test. The
+**RTL freeze.** The files in `rtl/` changed once since commit `42eefc0`:
+commit `9c2feab` makes the subarray's saturation symmetric, the
+specification change of release 1.2. An RTL change needs a reason from a
+report, a review or a failing test. The
 outline is a die of 2,500 x 1,250 um (3,125,000 um2) with tiles of
 579.36 x 646.38 um (374,487 um2), held by the goals on `die_area_um2` in
 the limits.
@@ -98,32 +94,34 @@ the limits.
 ## Targets and results
 
 The following table gives each target of the specification against the
-figure of the release run, with the check that gave it. Top figures rest
+figure of the release run of 1.3 (`runs/2026-12-25-release-1.3.rst`), with
+the check that gave it. Top figures rest
 on the tile's timing views, and the flat figures on both levels' extracted
 netlists.
 
 | Target | Required | Measured | Check |
 |---|---|---|---|
-| Sign-off, both levels | `SIGNOFF PASS` | tile: `SIGNOFF PASS` (29 checks); top: `SIGNOFF PASS` (31 checks) | `signoff run` |
-| Core clock, slow corner with 5% OCV | 7.1428 ns, WNS >= 0 | tile +0.342 ns; top +0.057 ns; flat +0.057 ns | sign-off `slack`, `make flat-timing` |
-| Hold, fast corner | >= 0 | tile +0.056 ns; top +0.030 ns; flat +0.027 ns in the functional and the shift mode | as above |
+| Sign-off, both levels | `SIGNOFF PASS` | tile: `SIGNOFF PASS` (29 checks); top: `SIGNOFF PASS` (31 checks), `frozen` against release 1.2 included | `signoff run` |
+| Core clock, slow corner with 5% OCV | 7.1428 ns, WNS >= 0 | tile +0.318 ns; top +0.565 ns; flat +0.351 ns | sign-off `slack`, `make flat-timing` |
+| Hold, fast corner | >= 0 | tile +0.054 ns; top +0.019 ns; flat +0.019 ns in the functional and +0.020 ns in the shift mode | as above |
 | Throughput | one sum every 2 cycles | 2.0 cycles per sum | sign-off bench, figure `bench_cycles_per_sum` |
-| Latency, buffer read to output | at most 13 cycles | 8 cycles at most over 44,852 sums in 11 runs | `make latency` (matched in the model's order) |
+| Latency, buffer read to output | at most 13 cycles | 8 cycles at most over 45,098 sums in 11 runs | `make latency` (matched in the model's order) |
 | Sample valid to effect | at most 3 cycles | 3 (buffer write at edge 3) | specification 6.1, run `test=drops` |
 | Random sample-valid drops | 200 drops, bit-exact, RTL and final netlist | pass at both levels on RTL and on the synthesized and final netlists | sign-off `bench` and `gatesim`, run `test=drops,seed=7` |
-| Cells per tile | about 15,000 (limit 30,000) | 10,509 at synthesis, 13,823 placed (280 spares included) | tile sign-off |
-| Cells at the top | about 13,000 (limit 26,000) | 3,926 at synthesis, 13,874 placed without fill (14 macros, the antenna diodes, the ties and 280 spares included) | top sign-off |
+| Cells per tile | about 15,000 (limit 30,000) | 10,672 at synthesis, 13,974 placed (320 spares included) | tile sign-off |
+| Cells at the top | about 13,000 (limit 26,000) | 3,912 at synthesis, 14,021 placed without fill (14 macros, the antenna diodes, the ties and 320 spares included) | top sign-off |
 | Outline | 2:1, long edges north and south | 2,500 x 1,250 um | `make check-floorplan-top` |
-| Tile start utilization | 58% | 58.0% at the floorplan, 64.7% final | floorplan check, tile sign-off |
+| Tile start utilization | 58% | 58.1% at the floorplan, 65.0% final | floorplan check, tile sign-off |
 | Channels between tiles | at most 40 um | 39.84 um | `make check-floorplan-top` |
-| Clock insertion delay, flat | at most 5.1 ns | 3.537 ns (slow), 1.461 ns (fast) | `make flat-timing` |
-| Clock skew, flat | at most 0.6 ns | 0.381 ns (slow), 0.158 ns (fast) | `make flat-timing` |
-| Port registers against their clock's mean | within 0.15 ns | clk -0.093 to +0.118 ns (slow), -0.037 to +0.060 ns (fast); reg_clk -0.118 to +0.051 ns (slow), -0.051 to +0.018 ns (fast) | `make flat-timing` |
-| reg_clk mean against clk mean | within 0.3 ns | +0.101 ns (slow), +0.047 ns (fast) | `make flat-timing` |
-| Static IR drop | 1.5% per level, 3% in all | tile 0.085%, top 0.55% (VDD), 0.41% (VSS) (fed at the die edges only) | sign-off `ir` |
-| Routing, DRC, LVS, antennas | clean | tile clean; top routing, DRC, LVS and antennas pass at sign-off; `make antenna-strict` passes with no gate over the allowance | sign-off, `make antenna-strict` |
-| Power | none | tile 9.21 mW, top 75.97 mW (tiles included) | sign-off `power` |
-| Spare cells | about 2% of each level's placed cells | 280 per level in 20 clusters: 2.0% of the tile's 13,823 and of the top's 13,874 | `make check-floorplan`, `make check-floorplan-top` |
+| Distance between macros | at least 1.80 um (NW.b1) | 2.10 um, between the sample buffers of each pair | `make check-floorplan-top` |
+| Clock insertion delay, flat | at most 5.1 ns | 3.497 ns (slow), 1.431 ns (fast) | `make flat-timing` |
+| Clock skew, flat | at most 0.6 ns | 0.450 ns (slow), 0.173 ns (fast) | `make flat-timing` |
+| Port registers against their clock's mean | within 0.15 ns | clk -0.028 to +0.126 ns (slow), -0.005 to +0.061 ns (fast); reg_clk -0.050 to +0.045 ns (slow), -0.022 to +0.026 ns (fast) | `make flat-timing` |
+| reg_clk mean against clk mean | within 0.3 ns | +0.129 ns (slow), +0.055 ns (fast) | `make flat-timing` |
+| Static IR drop | 1.5% per level, 3% in all | tile 0.071%, top 0.53% (VDD), 0.32% (VSS) (fed at the die edges only) | sign-off `ir` |
+| Routing, DRC, LVS, antennas | clean | tile clean; top routing, DRC, LVS and antennas pass at sign-off; `make antenna-strict` passes with no gate over the allowance; `make drc-flat` passes on the merged top; `make drc-extra` gives 6 M2.c1 markers inside the sample buffer SRAMs (open) | sign-off, `make antenna-strict` |
+| Power | none | tile 9.24 mW, top 77.00 mW (tiles included) | sign-off `power` |
+| Spare cells | about 2% of each level's placed cells | 320 per level in 20 clusters: 2.3% of the tile's 13,974 and of the top's 14,021 | `make check-floorplan`, `make check-floorplan-top` |
 | Function at both levels | design, bench, coverage, mutants | pass; tile 100% lines and branches, 30 of 30 mutants and 18 of 20 control mutants; top 100% lines, 99.3% branches, 29 of 30 mutants and 18 of 20 control mutants | `make ci`, sign-off runs |
 
 `ELEMENTS` is 64. The first syntheses gave 10,509 cells per tile at 64 and
@@ -154,46 +152,45 @@ is required.
 
 The test command is `make ci`, which CI runs through `.ci/run`. It runs the
 model tests, checks that the cases are current, compares the limits with the
-locked copies, and makes the patched copy of release 1.2 (`make eco-src`),
-whose model tests and cases it checks too. It runs `signoff` on design,
-bench, coverage and mutants at both levels of release 1.1 and of the copy
-(`bf_tile_eco`, `bf_top_eco`). On the copy's RTL it carries `bf_tile`
-through global placement with the floorplan check (spare cells included),
-runs the four-state reset simulation of `bf_top` in Icarus, the latency
-check and the table-port order check of interface section 4.2 (each also on
-a bad input, which must fail), and runs `signoff --early` at both levels. The scan shift simulation needs the
+locked copies, and runs `signoff` on design, bench, coverage and mutants at
+both levels. It carries `bf_tile` through global placement with the
+floorplan check (spare cells included), runs the four-state reset
+simulation of `bf_top` in Icarus, the latency check and the table-port
+order check of interface section 4.2 (each also on a bad input, which must
+fail), checks the start DEFs of release 1.2 against their sha256, and runs
+`signoff --early` at both levels. The scan shift simulation needs the
 final databases and their chain lists, so it runs in `make signoff` only.
 Its CPU sets follow `nproc`.
 
-`make signoff` (`scripts/signoff.sh`) builds both levels of release 1.1
-from the committed files to GDS, the top's ECO stage included, and then the
-metal change of release 1.2 in a patched copy of the repository beside the
-checkout (`make eco-signoff`, integration notes section 10.2). In the copy
-each level starts from the 1.1 final DEF, checked against the sha256 of the
-1.1 release (`eco/start.sha256`), the tile gets its patch on the spare
-cells, and the top keeps its 1.1 layout. The copy's run runs `signoff run`
-on `signoff/bf_tile_eco.toml` and `signoff/bf_top_eco.toml`, builds the
-hand-off views (`make handoff`, with its timing check of the hand-off
-constraints), compares the masks of the top with those of 1.1 (`make
-mask-compare`) and then runs the project's own checks:
-flat timing of the top across its tiles with the clock figures
+`make signoff` (`scripts/signoff.sh`) unpacks and checks the start DEFs of
+release 1.2 (`start/`, `make start-bf_tile start-bf_top`), builds both
+levels from the committed files to GDS, the top's ECO stage included, and
+runs `signoff run` on `signoff/bf_tile.toml` and `signoff/bf_top.toml`,
+whose `[frozen]` tables hold each level's ports, pins, pin order and
+outline to release 1.2. It then builds the hand-off views (`make handoff`,
+with its timing check of the hand-off constraints) and runs the project's
+own checks: flat timing of the top across its tiles with the clock figures
 (`make flat-timing`), scan shift of both final netlists through every chain
-against the hand-off's chain lists, the four-state simulation, the latency bound and tag order
-(`make latency`, `make latency-tag-bad`), the table-port order
-(`make table-meet`), the stricter antenna check of the merged GDS
-(`make antenna-strict`), the kit's DRC deck on the merged GDS with the
-tiles and SRAMs in place (`make drc-flat`) and the floorplan targets of
-both levels (`make check-floorplan`, `make check-floorplan-top`), each with
-its bad input. It exits with 0 only when both levels say `SIGNOFF PASS` and
-every check passes; `make drc-flat` fails on the abutted SRAM pairs of the
-base layers (known weaknesses), so it exits with 1 until a base-layer
-respin parts them. `SIGNOFF_BASE=1 make signoff` also signs off and checks the
-1.1 layouts, whose final DEFs the start check holds to those of the signed
-1.1 release. Release 1.1 alone is built by `make signoff` at its commit
-`dfaf387`, or here by the flow stages with the default `FLOW_FROM=rtl`. The release runs from a clean clone are recorded in
-`runs/2026-12-24-release.rst` (at `a19e14c`, not signed off),
-`runs/2026-12-24-release-signed.rst` (release 1.0) and
-`runs/2026-12-24-release-1.1.rst` (release 1.1).
+against the hand-off's chain lists, the four-state simulation, the latency
+bound and tag order (`make latency`, `make latency-tag-bad`), the
+table-port order (`make table-meet`), the stricter antenna check of the
+merged GDS (`make antenna-strict`), the kit's DRC deck on the merged GDS
+with the tiles and SRAMs in place (`make drc-flat`) and the floorplan
+targets of both levels (`make check-floorplan`, `make check-floorplan-top`,
+with the least distance between macros and the pins of release 1.2), each
+with its bad input. It exits with 0 only when both levels say
+`SIGNOFF PASS` and every check passes.
+
+Sign-off's DRC in `make signoff` runs the kit's main and extra rules at
+both levels; `signoff run --release` leaves the extra rules out, as it does
+for every release of over 10,000 cells. `make drc-extra` runs the extra
+rules on the merged top GDS, outside `make signoff`, once on a release
+candidate (over an hour).
+
+Releases 1.1 and 1.2 are built by `make signoff` at their commits,
+`dfaf387` and `714f310`, from a clean clone with an empty build folder. At
+`714f310` it rebuilds release 1.1 from the RTL and then builds and signs off
+the metal change of release 1.2 in a patched copy beside the clone.
 
 `make handoff` writes the GDS, LEF, Liberty at three corners (the top's
 with pin limits and leakage), both netlists, sign-off's SPEF of each
@@ -204,10 +201,6 @@ names the commit. It then times each level from the hand-off files alone
 with the project's and the hand-off constraints, and fails unless both
 give the same worst slack (see the integration notes, `doc/integration.rst`,
 section 8).
-
-`make eco-handoff` writes the same views of release 1.2 into the copy's
-`build/handoff/`; `make signoff` writes them too, and the spare lists there
-mark the 30 used spares and count the free ones by kind.
 
 A release is run from a clean clone with an empty build folder and without
 `SIGNOFF_RECORD`, so that nothing in the clone changes and the hand-off
@@ -226,19 +219,12 @@ power-sources` the sign-off feed points from the floorplans.
 The following are open or rest on a workaround, and are stated here so
 that they are not mistaken for results.
 
-* The metal change reroutes every net whose pins it changes in full. Four
-  of those nets (the I word's D nets of bits 16, 17, 18 and 20) ran on
-  Metal4 in release 1.1, so Metal4 and Via3 change with Metal1 to Metal3,
-  although the patch itself needs no Metal4. Keeping them would take a
-  partial reroute, which the flow does not do. The detailed router also
-  put short Metal4 pieces on eight rerouted nets, although global routing
-  was limited to Metal2 and Metal3.
-* The release of 1.1 recorded no sha256 of the tile's database or GDS.
-  The change starts from a rebuild of 1.1 whose top database equals the
-  released one bit for bit, and whose final DEFs are held to the sha256 in
-  `eco/start.sha256`; the tile's equality with the handed-off tile GDS is
-  not proven beyond that.
-* Two control mutants of the tile survive in releases 1.1 and 1.2: the
+* The final DEFs of release 1.2 in `start/` were written again at its
+  commit `714f310` on 2026-12-25 (4 threads, from a rebuild of release 1.1
+  whose final DEFs passed their sha256 check); the release run of 1.2 kept
+  no copy or sha256 of its own. Only their pins, pin order, outline and
+  ports are used, which the flow places by rule, not by the router.
+* Two control mutants of the tile survive in releases 1.1 to 1.3: the
   subarray's `done` and `sum_valid` without reset. Each differs for less
   than one cycle while the registers after it are still in reset, so no
   legal stimulus (a reset of at least 8 edges with the clocks running)
@@ -252,14 +238,13 @@ that they are not mistaken for results.
   synchronizers (the functional constraints exclude the reset pins from
   hold), pads taken off clock taps that came out late on the extracted
   layout, stronger cells for drivers above 85% of their capacitance limit,
-  and a routed round after its full reroute. The round exists because the
-  reroute laid four register-bus nets in three times their earlier length
-  (170 fF before it, 512 fF at sign-off) in the first run with spare cells
-  (`runs/2026-12-24-spares.rst`). The top's setup slack fell from +0.456 ns
-  in release 1.0 to +0.057 ns, on a path from the register bus (`reg_clk`)
-  to a table port's read data through a chain of fanout buffers of size 1
-  and 2. Its cause was not traced further, and no step of the ECO repairs
-  setup after the full reroute.
+  and routed rounds after its full reroute. The reroute lengthens nets that
+  the repair before it timed on shorter wires: in release 1.1 the top's
+  setup slack fell from +0.456 ns to +0.057 ns on a path from the register
+  bus to a table port's read data. From release 1.3 the first routed round
+  repairs setup on the extracted routed wires to the flow's margin, and
+  puts a buffer beside an SRAM input that the strongest driver leaves over
+  its slew limit (`runs/2026-12-25-release-1.3-first.rst`).
 * The ECO's tap trim measures against the tiles' mean arrival, since the
   session cannot see the registers inside the tiles; flat timing judges
   the result against the mean of all registers.
@@ -291,21 +276,22 @@ that they are not mistaken for results.
   deck on the merged GDS, and found no marker in or beside the tiles
   (`runs/2026-12-25-drc-flat.rst`). Density was checked at neither level,
   since the GDS holds no fill.
-* The sample buffer SRAMs stand in pairs back to back (specification,
-  section 10.1), one in N and one in FS, their outlines abutting. At the
-  shared edge the two kit layouts bring their NWell within 0.01 um (rule
-  NW.b, 0.62 um) and their Metal2 within 0.06 um (M2.b) of each other, in
-  all four pairs. `make drc-flat` counts 16 NW.b and 84 M2.b markers (deep
-  mode, once per cell variant), and fails (`runs/2026-12-25-drc-flat.rst`);
-  two of the SRAMs 2 um apart give none. Sign-off's DRC of the top takes the
-  kit's SRAMs as black boxes and leaves these markers uncounted, although
-  its wells and back-end reports hold them (16 NW.b1, 2,092 M2.b in flat
-  mode), so its `drc` passes; `signoff/pending` lists this with a reason
-  that starts with 'tool:', and `make drc-flat` stands in. The fault is in
-  the base layers of releases 1.0, 1.1 and 1.2, and a metal change cannot
-  mend it. A base-layer respin must part each pair by at least 1.8 um (NW.b1
-  for NWells on different nets), which strip P2 can give (70.64 um in use,
-  60 um least) if nothing else moves.
+* The kit's extra rules on the merged top GDS of release 1.3 (`make
+  drc-extra`) give 6 markers of M2.c1 (Metal2 endcap enclosure of Via1,
+  0.05 um), all inside `RM_IHPSG13_2P_ROWDEC6` of the sample buffer SRAMs.
+  The same SRAM alone gives none in R0 or in MX, and no Metal2 or Via1 of
+  the top's own lies within 0.6 um of those places, so their cause is not
+  known (`runs/2026-12-25-release-1.3.rst`). Sign-off's DRC, which runs the
+  extra rules with the SRAMs as black boxes, passes.
+* Up to release 1.2 the sample buffer SRAMs abutted in pairs, one in N and
+  one in FS, and at the shared edge the two kit layouts brought their NWell
+  within 0.01 um (NW.b) and their Metal2 within 0.06 um (M2.b) of each
+  other. `make drc-flat` counted 16 NW.b and 84 M2.b markers on release 1.2
+  (`runs/2026-12-25-drc-flat.rst`). Sign-off's DRC of the top takes the
+  kit's SRAMs as black boxes and leaves such markers uncounted, although its
+  wells and back-end reports hold them, so `make drc-flat` stands in for it
+  on the merged layout. Release 1.3 parts each pair by 2.10 um, and
+  `make drc-flat` passes on it (`runs/2026-12-25-release-1.3.rst`).
 * Mutant survivors of the top in the last function run (the bars were
   met), none visible at the ports under legal stimulus: the write pointer not advancing
   at a line start, since a line reads only its own samples and the 13-cycle
@@ -336,8 +322,10 @@ that they are not mistaken for results.
 * The spare flops are sinks that no path times, so the tree builder does
   not balance them: 5 of the tile's 20 arrive 0.17 to 0.19 ns before the
   mean of its registers at the slow corner. A further cluster of the feeders lies 14 um from a grid
-  cluster. The spares' tie nets carry 16 and 10 inputs, above the kit's
-  fanout of 8, which the timer does not check on constant pins.
+  cluster. Up to release 1.2 the spares' tie nets carried 16 and 10
+  inputs, above the kit's fanout of 8, which the timer does not check on
+  constant pins; from release 1.3 each cluster has two ties of each
+  polarity, and the floorplan check fails on a tie over 8.
 * The ECO's routed round buffers a flop or tile output that the reroute
   left over a limit, and resizes other gates. A tile output whose net it
   cannot fix at the top would need a change in the tile.
