@@ -135,6 +135,17 @@ while the checks went on::
 Its DRC leaves out the kit's extra rules, as for every release of over
 10,000 cells, and checks no density.
 
+After the figures were committed (``a23cae4``, whose design files equal
+those of ``c411ff3``), the clone was moved to that commit and ``make
+handoff`` ran again on the same build (425 s, exit 0), so that its
+manifests name a clean commit::
+
+   commit     a23cae407e2ea931cf1b237044b2a84a4f6f32a0
+   database   build/flow/bf_top/final.odb
+
+The top's GDS in the hand-off has the same sha256 as in the run's own
+hand-off (``aa7d1d31...``).
+
 Extra rules
 ===========
 
