@@ -214,7 +214,7 @@ FLOORPLAN_CELLS := $(call work,bf_tile)/floorplan_cells.txt
 # $(call check_floorplan,BLOCK): the floorplan check on a placed level
 check_floorplan = CHECK_ROOT=$(ROOT) CHECK_BLOCK=$(1) \
     CHECK_DB=$(call work,$(1))/$(FLOORPLAN_DB) \
-    CHECK_CELLS=$(FLOORPLAN_CELLS) \
+    CHECK_CELLS=$(FLOORPLAN_CELLS) CHECK_TIES=$(call results,$(1))/ties.txt \
     openroad -no_init -exit $(ROOT)/scripts/check_floorplan.tcl
 
 check-floorplan:
@@ -280,6 +280,7 @@ include $(ROOT)/scripts/flat_timing.mk
 include $(ROOT)/scripts/handoff.mk
 include $(ROOT)/scripts/antenna.mk
 include $(ROOT)/scripts/drc.mk
+include $(ROOT)/scripts/power_groups.mk
 
 # ============================================================================
 # Help

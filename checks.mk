@@ -121,6 +121,47 @@ latency-tag-bad:
 	echo "latency-tag-bad: wrong tags were reported in all $$runs runs"
 
 # ============================================================================
+# Tie sharing and antenna diodes
+# ============================================================================
+
+.PHONY: check-ties-diodes-bf_tile check-ties-diodes-bf_top check-ties-diodes-bad
+
+# A tie may drive up to the kit's fanout limit of 8 pins, none farther than
+# TIE_DISTANCE from its output. The placement step groups pins within 30 um
+# of a seed pin, so two pins of a group lie at most 60 um apart, and the
+# tie stands at the group's median, inside the group's box. After the
+# placement repair each tie goes back to its pins and stays FIRM.
+TIE_DISTANCE ?= 60
+STEPS_bf_tile := route
+STEPS_bf_top  := route eco
+
+check-ties-diodes-bf_tile check-ties-diodes-bf_top: check-ties-diodes-%:
+	@test -f $(BUILD)/flow/$*/final.odb || { echo "check-ties-diodes-$*: no final database"; exit 1; }
+	CHECK_DB=$(BUILD)/flow/$*/final.odb CHECK_RESULTS=$(call results,$*) \
+	    CHECK_STEPS="$(STEPS_$*)" TIE_DISTANCE=$(TIE_DISTANCE) \
+	    openroad -no_init -exit $(ROOT)/scripts/check_ties_diodes.tcl \
+	    | tee $(BUILD)/flow/$*/check_ties_diodes.log
+	grep -q '^PASS ties and diodes' $(BUILD)/flow/$*/check_ties_diodes.log
+
+# Each bad input spoils the tile's final database in memory. The target
+# passes only when the check fails with the expected message.
+check-ties-diodes-bad:
+	@for case in fanout:'drives [0-9]* pins, more than 8' distance:' um from ' \
+	        diode:'diode bad_diode was placed by no recorded repair' moved_diode:'is now on .*, which no check named'; do
+	    bad=$${case%%:*}
+	    log=$(BUILD)/flow/bf_tile/check_ties_diodes_$$bad.log
+	    if CHECK_DB=$(BUILD)/flow/bf_tile/final.odb CHECK_RESULTS=$(call results,bf_tile) \
+	        CHECK_STEPS="$(STEPS_bf_tile)" TIE_DISTANCE=$(TIE_DISTANCE) CHECK_BAD=$$bad \
+	        openroad -no_init -exit $(ROOT)/scripts/check_ties_diodes.tcl > $$log 2>&1; then
+	        cat $$log
+	        echo "check-ties-diodes-bad: the check passed with the $$bad fault"
+	        exit 1
+	    fi
+	    grep -E "^FAIL .*$${case#*:}" $$log || { cat $$log; echo "check-ties-diodes-bad: $$bad not reported"; exit 1; }
+	done
+	echo "check-ties-diodes-bad: all four faults were reported"
+
+# ============================================================================
 # Layout pictures for the run records
 # ============================================================================
 

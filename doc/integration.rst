@@ -54,8 +54,8 @@ Outline of bf_top     2,500 x 1,250 um      die area 3,125,000 um2
 Core of bf_top        2,490.24 x 1,239.84   4.80 um inside the west and
                       um                    east edges, 3.78 um inside the
                                             south and north edges
-Outline of bf_tile    579.36 x 646.38 um    placed R0 at x = 31.68 +
-                                            619.20 t, y = 207.48 um
+Outline of bf_tile    579.36 x 612.36 um    placed R0 at x = 31.68 +
+                                            619.20 t, y = 241.50 um
 ====================  ====================  ===============================
 
 2.2 Pins of bf_top
@@ -444,8 +444,9 @@ Pins                       Attribute                    Figure
                                                         clock pins, because the model's insertion delay
                                                         holds only for a sharp edge at the root
 Data, reset and test       ``max_transition``           the least limit that the timer applies at the
-inputs, ``scan_in``                                     cells on the port's net (first cell and antenna
-                                                        diode), and any ``set_max_transition`` of the SDC
+inputs, ``scan_in``                                     cells on the port's net (first cell and any
+                                                        antenna diode), and any ``set_max_transition`` of
+                                                        the SDC
 Inputs without a load      ``max_transition``           ``default_max_transition`` of the corner's cell
                                                         library (``s_axi_araddr[1:0]``,
                                                         ``s_axi_awaddr[1:0]``)
@@ -520,8 +521,10 @@ release run of release 1.1, spare cells included. The models read without warnin
 
 The views leave out the following, which the chip must allow for.
 
-* The abstracts carry no antenna figures, so a chip wire that ends on a
-  block pin is checked for antennas only on the merged layout.
+* The top's abstract carries no antenna figures, so a chip wire that ends
+  on a block pin is checked for antennas only on the merged layout. The
+  tile's abstract gives its inputs' gate area for the top's own check
+  (specification, section 10.5), which the chip does not need.
 * The timing models hold interface arcs only. The top's model is written
   around the tile's model and the kit's SRAM models, so no path inside a
   tile is in it. Its pin limits and leakage are given in section 8.2, and

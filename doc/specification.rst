@@ -454,8 +454,8 @@ Strip   Contents               Least       In use      Pins that face it
 N       feeder strip           60 um       60.04 um    lane 2t buffers, ADC pins
 B       sample-buffer pairs    276.04 um   276.04 um   none (two buffers back to back)
 P1      buffer to tile         60 um       60.06 um    lane 2t+1 buffers, tile north edge
-T       tile row               h_t         646.38 um   none
-P2      tile to table          60 um       68.54 um    delay tables, tile south edge
+T       tile row               h_t         612.36 um   none
+P2      tile to table          60 um       102.56 um   delay tables, tile south edge
 D       delay tables           118.78 um   118.78 um   none
 S       south strip            20 um       20.16 um    none
 ======  =====================  ==========  ==========  ==================================
@@ -512,9 +512,11 @@ aspect makes both rules give the same height:
 
 The tile's cell area is taken from the floorplan database, after scan
 replacement and with the tie cells that every flop without reset needs on
-its reset pin, because that is the area the placer starts from. At
-``ELEMENTS`` = 64 it is 210,984 um2, against 169,935 um2 of synthesized cells
-without ABC's buffers. Three cases are given in the following table. The
+its reset pin, because that is the area the placer starts from. The
+floorplan gives every constant pin a tie of its own, and the placement step
+shares them up to 8 pins a tie (section 10.5), so the ties count as shared.
+At ``ELEMENTS`` = 64 this is 200,368 um2 (211,617 um2 with a tie for each
+pin), against 169,935 um2 of synthesized cells without ABC's buffers. Three cases are given in the following table. The
 estimate is the requirements' 15,000 cells per tile at 16.7 um2 on average.
 The 48-element column scales the trial synthesis of a copy of the package
 (150,247 um2 of synthesized cells, 88% of the 64-element figure, because the
@@ -525,27 +527,35 @@ count) by the same ratio, so it is an estimate. Core sizes are whole sites
 ==================  ===============  ===============  ===============
 Quantity            64, estimate     64, in use       48, estimate
 ==================  ===============  ===============  ===============
-Tile cell area      250,000 um2      210,984 um2      186,500 um2
-Tile outline (um)   616.32 x 718.20  579.36 x 646.38  555.0 x 597.3
-Core utilization    58.0%            58.0%            58.0%
+Tile cell area      250,000 um2      200,368 um2      186,500 um2
+Tile outline (um)   616.32 x 718.20  579.36 x 612.36  555.0 x 597.3
+Core utilization    58.0%            58.1%            58.0%
 W_row               2,625.28 um      2,477.44 um      2,380.0 um
 W_row / 2           1,312.64 um      1,238.72 um      1,190.0 um
-H_stack             1,313.02 um      1,241.20 um      1,192.1 um
-Binding rule        H_stack          H_stack          H_stack
+H_stack             1,313.02 um      1,207.18 um      1,192.1 um
+Binding rule        H_stack          W_row / 2        H_stack
 Outline (um)        2,640 x 1,320    2,500 x 1,250    2,400 x 1,200
 ==================  ===============  ===============  ===============
 
 With 48 elements the SRAMs keep their size while the tiles shrink, and the
 tile aspect that makes both rules meet is then closer to square.
 
-``ELEMENTS`` = 64 is the value in use, with the tile of 579.36 x 646.38 um.
-The outline in use is 2,500 x 1,250 um, with the core 4.80 um and 3.78 um
-inside the die edges. Of the 8.80 um of height over the least stack,
-strip P2 receives 8.54 um, and the grid gives the rest to strips N, P1
-and S. The tile's aspect was chosen before release 1.3, when both rules
-gave the same height; the 2.10 um between the buffers of each pair made the
-stack the binding rule, by 2.48 um at the outline in use, and the outline
-stays 2,500 x 1,250 um.
+``ELEMENTS`` = 64 is the value in use, with the tile of 579.36 x 612.36 um
+(1,187 sites by 160 rows in the core). The outline in use is
+2,500 x 1,250 um, with the core 4.80 um and 3.78 um inside the die edges.
+
+The top's outline, pins and pin order are frozen since release 1.2, so the
+shared ties, which shrank the tile's area by 5%, could not shrink the top.
+The tile keeps the width of releases 1.0 to 1.3 and loses 34.02 um of
+height. With the same width the tile row, the three channels, the margins
+and the pin columns of strips P1 and P2 keep their places, and W_row / 2
+gives exactly the frozen outline. A narrower tile would have made the
+stack bind and left wider margins beside the row, without a smaller
+outline, and it would have moved every tile pin against the buffer pairs
+and the tables above and below it. The height saved goes to strip P2,
+which carries most of the top's wiring and its clock corridor. Of the
+42.82 um of height over the least stack, strip P2 receives 42.56 um, and
+the grid gives the rest to strips N, P1 and S.
 
 10.3 Macros
 -----------
@@ -579,7 +589,7 @@ southwest corner of the die to the lower left corner of each macro.
 ====================  ======================  ==========
 Macro                 x                       y
 ====================  ======================  ==========
-tile t                31.68 + 619.20 t        207.48
+tile t                31.68 + 619.20 t        241.50
 buffer, lane 2t+1     31.68 + 619.20 t        913.92
 buffer, lane 2t       31.68 + 619.20 t        1,052.99
 delay table 0         238.56                  20.16
@@ -609,8 +619,9 @@ Ports                                      Edge    Range
 ``tx_line_start``                                  delay tables
 ``s_axi_*``                                east    from 10 um above the south edge to 10 um below
                                                    the tile row
-``test_mode``, ``scan_en``, ``scan_in``,   west    along the tile row, in front of tile 0
-``scan_out``
+``test_mode``, ``scan_en``, ``scan_in``,   west    in front of tile 0, from y = 207.48 um (the
+``scan_out``                                       tile row's south edge up to release 1.3) to
+                                                   the tile row's north edge
 ``clk``, ``reg_clk``, ``rst_n``,           south   10 to 60 um from the southwest corner
 ``reg_rst_n``
 =========================================  ======  ==============================================
@@ -625,10 +636,9 @@ Nothing deeper is blocked, because the legalizer treats a partial blockage
 as closed, and the feeders', table ports' and feeds' logic must sit near
 the SRAM pins. The rows of strip S under the tables get soft blockages,
 since logic placed there reached the tables' pins only across the tables.
-The tie cells of every SRAM's unused and BIST pins are moved after global
-placement straight out from their pins: 12 um past a sample buffer's pin
-edge, and to the second row under the tiles for a delay table, from where
-the legalizer spreads them over the rows of strip P2.
+Tie cells are shared at both levels (section 10.9). The ties of an SRAM's
+unused and BIST pins stand 12 um straight out from its pin edge, just past
+the keep-out, so that no tie wire runs round a macro.
 
 The tiles' abstract closes Metal1 to Metal4 over the tile except its east
 margin of 4.80 um, which holds no shapes of the tile. Metal5 is open
@@ -648,24 +658,19 @@ layers. They get soft blockages,
 which keep the global placer out and leave them to buffers. Rows are cut
 under every macro.
 
-The tiles' abstract carries no antenna values, so the top's antenna check
-sees neither the gates behind a tile input nor the driver behind a tile
-output. Before global routing an antenna diode (``sg13g2_antennanp``) is
-placed beside every tile input and beside every gate of the top that a
-tile output drives. The flow's antenna repair after global routing routes
-the nets of its new diodes again, and that route did not end on this top,
-so diodes are also placed ahead of the first route beside every gate on a
-net whose bounding box is longer than 200 um and beside every gate on an
-input port's net. The repair after global routing counts diodes as fanout
-and moves gates behind new buffers, so the top's ECO stage on the routed
-database (``flow/bf_top/eco.tcl``) removes the diodes left more than 50 um
-from every gate of their net, unless the net reaches a tile input, and the
-buffers left driving diodes alone. It then extracts the top as sign-off
-does, puts a buffer at every input port that reaches a flop directly,
-repairs slew, capacitance, setup and hold, makes every driver of an SRAM
-input above 75% of the pin's slew limit stronger, and routes every signal
-net again. The flow's antenna repair after detailed routing,
-repeated in the ECO stage, handles the nets that remain.
+Antenna diodes (``sg13g2_antennanp``) are placed at both levels only on
+nets that the antenna check of the detailed routes finds over the kit's
+ratio (section 10.9). The tiles' abstract gives every input pin the gate
+area of the cells that it reaches inside the tile, so the top's check sees
+the tile's gates on its own wires. It gives no diffusion area, so a gate of
+the top driven by a tile output counts as unprotected. The top's ECO stage
+on the routed database (``flow/bf_top/eco.tcl``) removes diodes left more
+than 50 um from every gate of their net by its own repairs, unless the net
+reaches a tile input, and the buffers left driving diodes alone. It then
+extracts the top as sign-off does, puts a buffer at every input port that
+reaches a flop directly, repairs slew, capacitance, setup and hold, makes
+every driver of an SRAM input above 75% of the pin's slew limit stronger,
+routes every signal net again and repeats the antenna check and repair.
 
 10.6 Power grid
 ---------------
@@ -712,7 +717,11 @@ up the nearest channel and across to a tap in each region of registers
 (the south, middle and north bands in columns of 250 um). SRAMs and each
 tile's clock pin have taps of their own. The tree builder makes only the
 local trees under the taps, and every tap is then padded with buffers
-until all groups reach the latest one (``flow/bf_top/clock.tcl``). A tile
+until all groups reach the latest one (``flow/bf_top/clock.tcl``). The local trees under the taps are
+built from ``sg13g2_buf_4`` and ``sg13g2_buf_8``, with ``sg13g2_buf_4``
+at the leaves, each of which drives at most 8 clock pins within 60 um, as
+in the tile. Up to release 1.3 the tree builder had the kit's whole list
+and put ``sg13g2_buf_16`` at every level of the local trees. A tile
 counts with its mean insertion at the slow corner, which the tile's views
 record from an extraction made as sign-off makes it (max RC at the slow
 corner) with the slew of the top's tap (0.12 ns) at the tile's clock pin.
@@ -722,7 +731,9 @@ the top's in flat timing. The SRAM clock pins are scheduled 0.2 ns early.
 A local tree whose root buffer drives more than the kit's fanout limit of
 8 is split by position behind buffers of its own before the balance.
 ``reg_clk`` gets the same structure and is padded to the same arrival as
-``clk``. The padding is counted on estimated wires at the clock-tree stage,
+``clk``. The repair after placement runs with ideal clocks and repairs setup
+alone (``flow/bf_top/place_repair.tcl``), since hold is repaired once the
+tree exists. The padding is counted on estimated wires at the clock-tree stage,
 in steps of about 0.11 ns at the slow corner. The top's ECO stage
 (``flow/bf_top/eco.tcl``) measures every tap group again on the layout
 extracted as sign-off extracts it, against the tiles' mean arrival (the
@@ -814,3 +825,46 @@ Top      8 x 4, pitch 311.3 x 310.0 um,    2 each beside the register block, the
 Each level thus holds 20 clusters of 16 cells, 320 cells in all, which is
 about 2% of its placed cells (14 cells a cluster, 280 in all, up to release
 1.2).
+
+10.9 Tie cells and antenna diodes
+---------------------------------
+
+Every flip-flop of the kit has a reset pin, so each flop without a reset
+holds ``RESET_B`` high through a tie cell, and the SRAMs' BIST, mask and
+delay pins are tied as well. The floorplan gives each such pin a tie of its
+own. Right after global placement (``flow/lib/ties.tcl``) the pins of each
+polarity are grouped by position: a seed pin takes up to 7 more pins within
+30 um of it, the pins of an SRAM group only with pins of the same SRAM, and
+one tie serves the group from the median of its pins. After the repair of
+the placement every shared tie is put back beside its pins and made FIRM,
+so that later legalization moves other cells instead. The spare clusters
+keep their own ties (section 10.8), and a tie that holds an output port
+stays on its own.
+
+The following table gives the rules that ``make check-ties-diodes-LEVEL``
+applies to each final database.
+
+==================================  ============================================
+Rule                                Limit
+==================================  ============================================
+Pins a tie drives                   at most 8 (the kit's ``default_max_fanout``)
+Shared tie's output to its pins     at most 60 um (Manhattan)
+Diode on a net                      only where the antenna check of that step
+                                    named the net before its repair
+Nets over the ratio at the end      none
+==================================  ============================================
+
+Two pins of a group lie at most 60 um apart, since each lies within 30 um
+of the seed, and the tie stands at their median, inside the group's box.
+A tie wire of 60 um adds about 10 fF to a constant net and keeps the tie
+within 16 rows of its pins.
+
+Antenna diodes are placed after detailed routing. The antenna check of the
+routed layout names the nets over the kit's ratio, the repair places
+diodes beside their gates, and the detailed router routes again, for up to
+three rounds (``flow/lib/antenna.tcl``). The top's ECO stage repeats this
+after each of its routing rounds. Each round writes the nets that its
+check named and the diodes that its repair placed to the results folder
+(``antenna_route_*.tsv`` and ``antenna_eco_*.tsv``), which the check above
+reads. ``make antenna-strict`` judges the merged top GDS with the tiles'
+own layout, so the gates behind the tiles' inputs count there in full.

@@ -185,10 +185,26 @@ if {$wanted ne ""} {
         error "check_floorplan: no area_um2 line in $::env(CHECK_CELLS)"
     }
     close $counts
+
+    # The floorplan's ties, one for each constant pin, are shared after
+    # global placement.
+    set shared ""
+    if {[info exists ::env(CHECK_TIES)]} {
+        set channel [open $::env(CHECK_TIES) r]
+        set ties [read $channel]
+        close $channel
+        if {![regexp -line {^tie_area_removed_um2:\s+(\S+)} $ties -> removed] ||
+            ![regexp -line {^ties_after:\s+(\S+)} $ties -> after] ||
+            ![regexp -line {^ties_before:\s+(\S+)} $ties -> before]} {
+            error "check_floorplan: no tie figures in $::env(CHECK_TIES)"
+        }
+        set start_area [expr {$start_area - $removed}]
+        set shared ", $before ties shared as $after"
+    }
     set start_pct [expr {100.0 * $start_area / $core_area}]
-    result utilization [expr {abs($start_pct - $wanted) <= 1.0}] \
-        [format "cells at the floorplan (scan flops and tie cells in) %.0f um2 over core %.0f um2 is %.1f%%, target %.1f%%" \
-            $start_area $core_area $start_pct $wanted]
+    result utilization [expr {abs($start_pct - $wanted) <= 0.5}] \
+        [format "cells at the floorplan (scan flops and tie cells in%s) %.0f um2 over core %.0f um2 is %.2f%%, target %.1f%% +/- 0.5%%" \
+            $shared $start_area $core_area $start_pct $wanted]
 }
 result utilization [expr {$placed_pct <= 80.0}] \
     [format "placed cells %.0f um2 are %.1f%% of the core, at most 80%%" $cell_area $placed_pct]

@@ -89,6 +89,12 @@ step antenna_strict make_step antenna-strict
 step antenna_strict_fails make_step antenna-strict-bad
 step drc_flat make_step drc-flat
 step drc_flat_fails make_step drc-flat-bad
+step power_groups_tile make_step power-groups-bf_tile
+step power_groups_top make_step power-groups-bf_top
+step power_groups_fails make_step power-groups-bad
+step ties_diodes_tile make_step check-ties-diodes-bf_tile
+step ties_diodes_top make_step check-ties-diodes-bf_top
+step ties_diodes_fails make_step check-ties-diodes-bad
 step floorplan_tile make_step check-floorplan
 step floorplan_tile_fails make_step check-floorplan-bad
 step floorplan_spares_fails make_step check-floorplan-spares-bad

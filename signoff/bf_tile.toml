@@ -14,13 +14,38 @@ gds   = "build/flow/bf_tile/results/ihp-sg13g2/bf_tile/base/6_final.gds"
 # Frozen interface
 # ============================================================================
 
-# Release 1.3 is a respin of every mask. The tile's ports, pin shapes, pin
-# order and outline stay those of release 1.2, whose final DEF is committed
-# in start/ and unpacked here by 'make start-bf_tile' (sha256 checked).
+# Release 1.4 gives the tile a new outline, so only its ports are held to
+# those of release 1.2, whose final DEF is committed in start/ and unpacked
+# here by 'make start-bf_tile' (sha256 checked). The chip sees the top,
+# whose outline and pins stay frozen.
 [frozen]
 start  = "build/start/bf_tile.def"
-keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.3 respins every mask and keeps the tile's outline and pins of release 1.2, so that the top and its views of the tile do not change"
+keep   = ["ports"]
+reason = "release 1.4 shrinks the tile's outline and moves its pins with it, and keeps the tile's ports of release 1.2, since the top's RTL instantiates them"
+
+# ============================================================================
+# Area and power goals of release 1.4
+# ============================================================================
+
+[[goal]]
+figure = "cell_area_um2"
+max = 227000                   # 236,485 in release 1.3
+
+[[goal]]
+figure = "power_mw"
+max = 9.24                     # 9.24 in release 1.3
+
+[[goal]]
+figure = "die_area_um2"
+max = 354777                   # 579.36 x 612.36 um; 374,487 in release 1.3
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
 
 # ============================================================================
 # Modes

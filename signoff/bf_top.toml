@@ -18,13 +18,34 @@ gds   = "build/flow/bf_top/results/ihp-sg13g2/bf_top/base/6_final.gds"
 # Frozen interface
 # ============================================================================
 
-# Release 1.3 is a respin of every mask. The top's ports, pin shapes, pin
-# order and outline stay those of release 1.2, whose final DEF is committed
-# in start/ and unpacked here by 'make start-bf_top' (sha256 checked).
+# Releases 1.3 and 1.4 respin every mask. The top's ports, pin shapes (the
+# supply pins among them), pin order and outline stay those of release 1.2,
+# whose final DEF is committed in start/ and unpacked here by
+# 'make start-bf_top' (sha256 checked).
 [frozen]
 start  = "build/start/bf_top.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.3 respins every mask and keeps the top's outline and pins of release 1.2, so that the chip floorplan and its views of the top do not change"
+reason = "releases 1.3 and 1.4 respin every mask and keep the top's outline and pins of release 1.2, so that the chip floorplan and its views of the top do not change"
+
+# ============================================================================
+# Area and power goals of release 1.4
+# ============================================================================
+
+[[goal]]
+figure = "power_mw"
+max = 68.0                     # 77.00 in release 1.3, tiles included
+
+[[goal]]
+figure = "cell_area_um2"
+max = 205000                   # 246,448 in release 1.3
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
 
 # ============================================================================
 # Modes

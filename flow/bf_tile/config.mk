@@ -40,14 +40,15 @@ export LIB_FILES          = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.l
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The core holds the cells of the floorplan database (210,984 um2 at
-# ELEMENTS = 64, with scan flops and the tie cells of flops without reset)
-# at 58%: 569.76 x 638.82 um, 1,187 sites by 169 rows. A margin of 10 sites
-# and one row on each side keeps cells off the pins. The aspect lets the
-# top's width rule (four tiles and three 40 um channels, 160 um) and its
-# stack (592.72 um beside the tile) meet in a 2:1 outline.
-export DIE_AREA  = 0 0 579.36 646.38
-export CORE_AREA = 4.80 3.78 574.56 642.60
+# The core holds the cells of the floorplan database at 58%, with the tie
+# cells counted as the placement step shares them (200,410 um2 at
+# ELEMENTS = 64): 569.76 x 604.80 um, 1,187 sites by 160 rows. A margin of
+# 10 sites and one row on each side keeps cells off the pins. The width is
+# that of release 1.3, so the top's tile row, channels and pin columns stay
+# in place. The height saved goes to the top's strip under the tiles, and
+# the stack beside the tile (594.82 um) no longer binds the top's outline.
+export DIE_AREA  = 0 0 579.36 612.36
+export CORE_AREA = 4.80 3.78 574.56 608.58
 
 export MAKE_TRACKS        = $(PROJECT_ROOT)/flow/lib/tracks.tcl
 export FASTROUTE_TCL      = $(PROJECT_ROOT)/flow/lib/fastroute.tcl
@@ -70,6 +71,14 @@ export TNS_END_PERCENT        = 100
 
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/supplies.tcl
 
+# Repair margins from the correlation of release 1.3's global route with
+# its sign-off (scripts/correlation.sh, runs/2026-12-25-correlation.rst).
+# The tile has no ECO stage, so each covers the largest ratio of sign-off
+# to the flow over the nets above 30% of a limit: 1.20 for load and 1.27
+# for slew.
+export CAP_MARGIN  = 20
+export SLEW_MARGIN = 25
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
@@ -80,8 +89,11 @@ export CTS_CLUSTER_DIAMETER   = 60
 export CTS_BUF_DISTANCE       = 100
 
 # sg13g2_buf_16, the tree builder's choice, took 22,000 um2 (7.5% of the
-# core) in 480 buffers.
+# core) in 480 buffers. The tree builder takes the largest buffer of the
+# list for every level unless told otherwise, and a leaf drives at most 8
+# clock pins within 60 um, which sg13g2_buf_4 carries.
 export CTS_BUF_LIST           = sg13g2_buf_4 sg13g2_buf_8
+export CTS_SINK_BUFFER        = sg13g2_buf_4
 
 # The tree builder gives its root nets double spacing, and the roots behind
 # the 64 clock gates then held 32 of the 55 violations that detailed routing
@@ -90,12 +102,25 @@ export CTS_BUF_LIST           = sg13g2_buf_4 sg13g2_buf_8
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
     -distance_between_buffers $(CTS_BUF_DISTANCE) -sink_clustering_size $(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER) -buf_list {$(CTS_BUF_LIST)} \
-    -apply_ndr none
+    -sink_clustering_buffer $(CTS_SINK_BUFFER) -apply_ndr none
 
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN      = 0.03
 
-# Sign-off's extraction read the routed tile 0.36 ns slower than the flow's
-# (-0.27 against +0.09 ns, runs/2026-12-23-signoff.rst).
+# The flow read an endpoint's setup at most 0.17 ns better at global route
+# than sign-off in the same correlation. The repair after the tree must
+# also cover the drop from the tree to global route, where the first tile
+# of release 1.4 lost 0.19 ns at its worst endpoint and could not repair it
+# (-0.072 ns at sign-off with a margin of 0.20 ns).
 export SETUP_SLACK_MARGIN     = 0.35
 export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Antenna diodes only where the check on the detailed routes finds a net
+# over the ratio (detail_route.tcl), and none from the global routes.
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL        = $(BLOCK_DIR)/detail_route.tcl

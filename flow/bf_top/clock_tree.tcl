@@ -222,7 +222,14 @@ lappend ::channels [um [expr {([$die xMin] + [$first_box xMin]) / 2}]] \
 set ::clock_groups {}
 set tap_nets [concat [build_clock clk] [build_clock reg_clk]]
 
-# Only the local trees under the taps are left to the tree builder.
+# Only the local trees under the taps are left to the tree builder. Without
+# a buffer list it characterized with the kit's largest buffer and put
+# sg13g2_buf_16 at every level of the local trees (576 cells and 16.0 mW
+# at sign-off in release 1.3). The taps' trees take the tile's list, with
+# sg13g2_buf_4 at the leaves.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -apply_ndr none -clk_nets $tap_nets]
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -buf_list $::env(CTS_BUF_LIST) -sink_clustering_buffer $::env(CTS_SINK_BUFFER) \
+    -apply_ndr none -clk_nets $tap_nets]

@@ -17,6 +17,7 @@ export VERILOG_FILES = $(PROJECT_ROOT)/rtl/bf_pkg.sv \
                        $(filter-out %/bf_pkg.sv,$(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)))
 export SDC_FILE      = $(BLOCK_DIR)/func.sdc
 export PLATFORM_TCL  = $(BLOCK_DIR)/setup.tcl
+export LAYER_PARASITICS_FILE = $(PROJECT_ROOT)/flow/lib/top_rc.tcl
 
 export CORNERS = slow fast
 
@@ -92,12 +93,17 @@ export GPL_TIMING_DRIVEN     = 1
 
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/lib/supplies.tcl
 
-# Repair leaves 40% of the kit's slew and capacitance limits in reserve.
-# The flow's parasitics are nominal and its wires estimated; sign-off's
-# slow corner has max RC, and the first clean route read up to 509 fF on
-# nets that the repair at global route had left under 300 fF.
-export CAP_MARGIN  = 40
-export SLEW_MARGIN = 40
+# Hold is repaired once the tree exists (place_repair.tcl).
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(BLOCK_DIR)/place_repair.tcl
+
+# Repair margins from the correlation of release 1.3's global route with
+# its sign-off (scripts/correlation.sh, runs/2026-12-25-correlation.rst),
+# with Metal5 at its extracted capacitance (flow/lib/top_rc.tcl). Over the
+# nets above 30% of a limit, sign-off read 1.30 times the flow's load and
+# slew at the 95th percentile, which a margin of 25% covers. The ECO
+# repairs the rest on the extracted routed wires.
+export CAP_MARGIN  = 25
+export SLEW_MARGIN = 25
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -105,33 +111,36 @@ export SLEW_MARGIN = 40
 
 # The kit's fanout limit of 8 binds the tree's leaves too.
 export CTS_CLUSTER_SIZE       = 8
+export CTS_CLUSTER_DIAMETER   = 60
 export CTS_BUF_DISTANCE       = 100
+export CTS_BUF_LIST           = sg13g2_buf_4 sg13g2_buf_8
+export CTS_SINK_BUFFER        = sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(BLOCK_DIR)/clock_tree.tcl
 export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl
 export TOP_SDC                = $(BLOCK_DIR)/func.sdc
 export HOLD_SLACK_MARGIN      = 0.05
 
-# The flow's parasitics are nominal, and sign-off's slow corner has max RC.
-# With 0.2 ns the first clean route missed by 0.43 ns at sign-off.
-export SETUP_SLACK_MARGIN     = 0.50
+# The flow read an endpoint's setup at most 0.21 ns better than sign-off
+# at the 99th percentile of the correlation above.
+export SETUP_SLACK_MARGIN     = 0.25
 
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-# Antenna diodes at the tile edges (route.tcl) before the first route
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 50 -congestion_report_iter_step 10 -verbose
 export PRE_GLOBAL_ROUTE_TCL = $(BLOCK_DIR)/route.tcl
 
 # The flow's antenna repair at global route routes the nets of its new
 # diodes again in the global router, and that incremental route ran for
-# over five minutes at full load without an end in every attempt here. The
-# diodes are placed ahead of the first route instead (route.tcl), and what
-# is left is repaired after detailed routing, where the first clean route
-# had 19 nets over the ratio with a diode joined only above the long layer.
+# over five minutes at full load without an end in every attempt here.
+# Diodes go only where the check on the detailed routes finds a net over
+# the ratio (detail_route.tcl). The tile's abstract gives its pins' gate
+# and diffusion areas, so the check sees the tile's side of its nets.
 export SKIP_ANTENNA_REPAIR          = 1
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL        = $(BLOCK_DIR)/detail_route.tcl
 
 # ----------------------------------------------------------------------------
 # Finish

@@ -72,14 +72,13 @@ source $::env(FASTROUTE_TCL)
 remove_fillers
 as_cover global_route -start_incremental
 
-# Antenna diodes placed before the first route stay on their net when the
-# repair after global routing moves their gate behind a new buffer, and
-# they count as fanout in that repair. Two kinds are removed: diodes more
-# than 50 um from every gate of their net (a buffer drove 343 fF, two such
-# diodes 700 um away), and buffers that drive diodes alone or nothing
-# once those are gone (13 on the first clean route). Nets that reach a tile input keep
-# their diodes, since they protect gates that this level cannot see. The
-# antenna check after routing judges the rest.
+# A diode stays on its net when a repair moves its gate behind a new
+# buffer. Two kinds are removed: diodes more than 50 um from every gate of
+# their net (a buffer drove 343 fF, two such diodes 700 um
+# away), and buffers that drive diodes alone or nothing once those are
+# gone. Nets that reach a tile input keep their diodes, since they protect
+# the tile's gates. The antenna check after the routing below judges the
+# rest.
 proc is_diode {iterm} {
     return [expr {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"}]
 }
@@ -484,14 +483,8 @@ foreach net [$block getNets] {
 set route_arguments [list -verbose 1 -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
 detailed_route {*}$route_arguments
 
-# Antennas as the flow repairs them after detailed routing
-set rounds 0
-while {[check_antennas] && $rounds < 3} {
-    repair_antennas
-    detailed_route {*}$route_arguments
-    incr rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+antenna_record_start eco
+antenna_repair eco eco_route $route_arguments
 
 # ============================================================================
 # Slew and capacitance on the routed wires
@@ -749,14 +742,11 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     as_cover global_route -end_incremental
     detailed_route {*}$route_arguments
-    set rounds 0
-    while {[check_antennas] && $rounds < 3} {
-        repair_antennas
-        detailed_route {*}$route_arguments
-        incr rounds
-    }
+    antenna_repair eco eco_round_$round $route_arguments
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if {[antenna_violations $::env(REPORTS_DIR)/5_4_eco_antennas.log] ne ""} {
+    puts "eco: nets over the antenna ratio are left, see 5_4_eco_antennas.log"
+}
 
 # ============================================================================
 # Fill and result

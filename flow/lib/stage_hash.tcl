@@ -44,9 +44,10 @@ proc recorded {stamps stage} {
     return [string trim [slurp $path]]
 }
 
-# Procedures sourced inside the ORFS sessions; the stand-alone scripts of
-# this folder change no database.
-set standalone {stage_hash.tcl flow_checks.tcl cell_count.tcl views.tcl}
+# Procedures sourced inside the ORFS sessions. The stand-alone scripts of
+# this folder change no database, and antenna.tcl, used from routing on,
+# is hashed with the route and final stages.
+set standalone {stage_hash.tcl flow_checks.tcl cell_count.tcl views.tcl antenna.tcl}
 set library {}
 foreach path [lsort [glob -nocomplain $root/flow/lib/*.tcl]] {
     set name [file tail $path]
@@ -96,8 +97,10 @@ switch -- $stage {
     }
     place {
         append text [recorded $stamps floorplan] [section $config Placement]
-        if {[file exists $block_dir/place.tcl]} {
-            append text [slurp $block_dir/place.tcl]
+        foreach name {place.tcl place_repair.tcl} {
+            if {[file exists $block_dir/$name]} {
+                append text [slurp $block_dir/$name]
+            }
         }
     }
     cts {
@@ -109,12 +112,16 @@ switch -- $stage {
     }
     route {
         append text [recorded $stamps cts] [section $config Routing]
-        if {[file exists $block_dir/route.tcl]} {
-            append text [slurp $block_dir/route.tcl]
+        append text [slurp $root/flow/lib/antenna.tcl]
+        foreach name {route.tcl detail_route.tcl} {
+            if {[file exists $block_dir/$name]} {
+                append text [slurp $block_dir/$name]
+            }
         }
     }
     final {
         append text [recorded $stamps route] [section $config Finish]
+        append text [slurp $root/flow/lib/antenna.tcl]
         if {[file exists $block_dir/eco.tcl]} {
             append text [slurp $block_dir/eco.tcl]
         }

@@ -1,6 +1,10 @@
 # ============================================================================
-# supplies.tcl   Supply pins of cells added since the grid
+# supplies.tcl   Supply pins and shared ties after placement repair
 # ============================================================================
 
 # Port buffers and repair cells come without supply connections.
+global_connect
+
+# Shared ties
+settle_ties
 global_connect

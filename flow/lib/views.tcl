@@ -39,6 +39,63 @@ if {$corner eq "lef"} {
     set bands [format "\n    LAYER Metal5 ;\n     RECT  0 0 %s %.2f ;\n     RECT  0 %.2f %s %s ;" \
         $right $band [expr {$top - $band}] $right $top]
     regsub $pattern $text $bands text
+
+    # Antenna values of the pins
+    # write_abstract_lef gives the pins no antenna values, so the top's
+    # antenna check would not see the gates behind an input. Each input gets
+    # the gate area of the cells that its net reaches, from the kit's cell
+    # LEF. Diffusion is left out, at outputs and at the tile's own input
+    # diodes, because inside the tile it may join the pin only above the
+    # top's wires, and the check must then treat the top's gates as bare.
+    set channel [open $platform/lef/sg13g2_stdcell.lef r]
+    set macro ""
+    set pin ""
+    set antenna {}
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^MACRO (\S+)} $line -> macro]} continue
+        if {[regexp {^  PIN (\S+)} $line -> pin]} continue
+        if {[regexp {ANTENNA(GATE|DIFF)AREA ([0-9.]+)} $line -> kind area]} {
+            dict set antenna $macro/$pin $kind $area
+        }
+    }
+    close $channel
+    set valued 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
+        set areas {GATE 0.0}
+        foreach iterm [$net getITerms] {
+            set key [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
+            if {![dict exists $antenna $key]} {
+                error "views: no antenna area for $key"
+            }
+            dict for {kind area} [dict get $antenna $key] {
+                if {$kind eq "GATE" && [$bterm getIoType] eq "INPUT"} {
+                    dict set areas GATE [expr {[dict get $areas GATE] + $area}]
+                }
+            }
+        }
+        if {[$bterm getIoType] eq "INPUT" && [dict get $areas GATE] == 0.0} {
+            error "views: input [$bterm getName] reaches no gate"
+        }
+        if {[$bterm getIoType] ne "INPUT"} continue
+        set lines {}
+        dict for {kind area} $areas {
+            if {$area > 0.0} {
+                lappend lines [format "    ANTENNA%sAREA %.4f LAYER %s ;" $kind $area \
+                    [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]]
+            }
+        }
+        set name [string map {[ \\[ ] \\]} [$bterm getName]]
+        set head "  PIN [$bterm getName]\n    DIRECTION [$bterm getIoType] ;\n    USE SIGNAL ;"
+        if {![regsub "  PIN $name\n    DIRECTION [$bterm getIoType] ;\n    USE SIGNAL ;" $text \
+                [string map {\\ \\\\ & \\&} "$head\n[join $lines \n]"] text]} {
+            error "views: no PIN [$bterm getName] in the abstract"
+        }
+        incr valued
+    }
+    puts "views: antenna values on $valued pins"
+
     set channel [open views/$block_name.lef w]
     puts -nonewline $channel $text
     close $channel

@@ -1,0 +1,79 @@
+# ============================================================================
+# antenna.tcl   Antenna check and repair on the routed layout
+# ============================================================================
+
+# Diodes go only on nets that the check on the routed layout names. Each
+# round appends the nets over the ratio to antenna_STEP_nets.tsv and the
+# diodes that the repair placed to antenna_STEP_diodes.tsv in the results
+# folder, which the diode check reads with the final database.
+proc antenna_violations {report} {
+    set count [check_antennas -report_file $report]
+    set nets {}
+    set channel [open $report r]
+    foreach line [split [read $channel] "\n"] {
+        if {[regexp {^\s*Net:?\s+(\S+)} $line -> name]} {
+            lappend nets $name
+        }
+    }
+    close $channel
+    set nets [lsort -unique $nets]
+    if {[llength $nets] != $count} {
+        error "antenna: $count nets over the ratio, [llength $nets] named in $report"
+    }
+    return $nets
+}
+
+proc diode_names {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+            dict set names [$inst getName] [[[$inst findITerm A] getNet] getName]
+        }
+    }
+    return $names
+}
+
+proc antenna_repair {step label route_arguments {rounds 3}} {
+    set record $::env(RESULTS_DIR)/antenna_$step
+    for {set round 1} {$round <= $rounds + 1} {incr round} {
+        set nets [antenna_violations $::env(REPORTS_DIR)/antenna_${label}_$round.log]
+        puts "antenna: $label round $round, [llength $nets] nets over the ratio"
+        if {![llength $nets] || $round > $rounds} break
+
+        set channel [open ${record}_nets.tsv a]
+        foreach net $nets {
+            puts $channel "$label\t$round\t$net"
+        }
+        close $channel
+
+        set before [diode_names]
+        repair_antennas
+        set channel [open ${record}_diodes.tsv a]
+        set placed 0
+        dict for {name net} [diode_names] {
+            if {![dict exists $before $name]} {
+                puts $channel "$label\t$round\t$name\t$net"
+                incr placed
+            }
+        }
+        close $channel
+        puts "antenna: $label round $round, $placed diodes placed"
+        detailed_route {*}$route_arguments
+    }
+
+    # Nets still over the ratio are recorded, and the diode check fails on
+    # them when the last step left them.
+    set channel [open ${record}_nets.tsv a]
+    foreach net $nets {
+        puts $channel "$label\tleft\t$net"
+    }
+    close $channel
+    return [llength $nets]
+}
+
+proc antenna_record_start {step} {
+    foreach kind {nets diodes} {
+        set channel [open $::env(RESULTS_DIR)/antenna_${step}_$kind.tsv w]
+        close $channel
+    }
+}
