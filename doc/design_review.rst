@@ -433,9 +433,9 @@ findings are given in the following table.
    * - F2
      - The kit's extra rules on the merged top GDS of release 1.3 give 6 markers of M2.c1 (Metal2 endcap enclosure of Via1, 0.05 um) inside ``RM_IHPSG13_2P_ROWDEC6`` of the sample buffer SRAMs, which the SRAM alone gives in neither orientation and near which the top has no Metal2 or Via1 of its own.
      - moderate
-     - None yet; the cause is not found. Listed in ``signoff/pending`` under ``drc-extra``.
-     - ``make drc-extra`` on the merged top
-     - open: 6 markers
+     - Cause found after release 1.3 (``runs/2026-12-25-m2c1.rst``): the deck's flat mode gives none of them on clips of the merged top and on the kit's SRAM placed as in the top, and deep mode gives 0 to 6 for the same layout with its cell order, at a Via1 that the kit places twice. They come from KLayout's deep mode. ``make drc-extra`` still counts them, so they stay in ``signoff/pending``.
+     - ``make drc-extra`` on the merged top, flat runs on clips
+     - open: 6 markers, not a layout error
 
 Release 1.3 respins every mask. Before the first layout run of its top, the
 floorplan change and the fold of release 1.2's function into the RTL, model,

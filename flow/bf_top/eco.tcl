@@ -449,6 +449,10 @@ repair_timing -hold -hold_margin 0.03
 detailed_placement
 check_placement
 
+foreach net [drop_unnamed_diodes] {
+    dict set changed [$net getName] $net
+}
+
 # Nets of new, resized or moved instances lose their wires and are routed
 # again.
 foreach inst [$block getInsts] {
@@ -727,6 +731,9 @@ for {set round 1} {$round <= 3} {incr round} {
             if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
             dict set changed [$net getName] $net
         }
+    }
+    foreach net [drop_unnamed_diodes] {
+        dict set changed [$net getName] $net
     }
     puts "eco: routed round $round, [llength $resized] cells resized or added, [dict size $changed] nets routed again"
     if {![dict size $changed]} {

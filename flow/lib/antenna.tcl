@@ -77,3 +77,37 @@ proc antenna_record_start {step} {
         close $channel
     }
 }
+
+# A repair that buffers a net can leave a diode on a new net that no check
+# named. Such diodes are removed ahead of the next routing, whose own check
+# and repair judge the new net. Returns the nets that lost a diode.
+proc drop_unnamed_diodes {} {
+    set named {}
+    foreach step {route eco} {
+        set path $::env(RESULTS_DIR)/antenna_${step}_nets.tsv
+        if {$step eq "route" && ![file exists $path]} {
+            error "antenna: no record $path"
+        }
+        if {![file exists $path]} continue
+        set channel [open $path r]
+        foreach line [split [read $channel] "\n"] {
+            set fields [split $line "\t"]
+            if {[llength $fields] == 3 && [lindex $fields 1] ne "left"} {
+                dict set named [lindex $fields 2] 1
+            }
+        }
+        close $channel
+    }
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+        set net [[$inst findITerm A] getNet]
+        if {$net ne "NULL" && [dict exists $named [$net getName]]} continue
+        if {$net ne "NULL"} {
+            lappend nets $net
+        }
+        odb::dbInst_destroy $inst
+    }
+    puts "antenna: [llength $nets] diodes on nets that no check named removed"
+    return $nets
+}
