@@ -538,3 +538,117 @@ the shared edge. The findings are given in the following table.
      - the release run
      - passed: both levels ``SIGNOFF PASS`` in the release run of 1.3
 
+Release 1.4 shares the tie cells, places antenna diodes only where the
+check of the routed layout asks for them, shrinks the tile's outline,
+gives the top's local clock trees a buffer list and takes the repair
+margins from a correlation with sign-off. These changes were read against
+the specification, the interface and the integration notes before the
+top's first layout of the release, while the tile's first layout ran. The
+reading gave the findings in the following table.
+
+.. list-table:: Review of release 1.4
+   :header-rows: 1
+   :widths: 6 30 8 28 28 8
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - H1
+     - Legalization after the tree moved shared ties up to 42 um from their pins in the tile's first layout (7 pins over 50 um at the clock-tree stage).
+     - serious
+     - After the placement repair each shared tie goes back to the median of its pins and is made FIRM (``settle_ties``).
+     - ``make check-ties-diodes-LEVEL``
+     - passed: farthest pin of a shared tie 48.7 um (tile) and 44.4 um (top), limit 60 um
+   * - H2
+     - The floorplan check counted every floorplan tie and would read 61.4% on the new core.
+     - serious
+     - The tie step writes the area it removes (``ties.txt``), and the check counts the ties as shared, against 58% +/- 0.5%.
+     - ``make check-floorplan``
+     - passed: 58.15% in the tile's run of 2026-12-25
+   * - H3
+     - The tile's goal on ``die_area_um2`` (354,776) was 0.9 um2 below the outline of 579.36 x 612.36 um.
+     - serious
+     - The goal is 354,777 um2.
+     - tile sign-off ``goals``
+     - passed: the tile's goals in its sign-off runs
+   * - H4
+     - The tile's power goal of 9.24 mW equals release 1.3's figure and asks for no saving.
+     - note
+     - Kept as the job states it. The saving is given in the run record.
+     - tile sign-off ``goals``
+     - open
+   * - H5
+     - Nets still over the antenna ratio after the last repair round passed without a failure.
+     - serious
+     - They are written to the record as ``left``, and the diode check fails on them after the level's last repair.
+     - ``make check-ties-diodes-LEVEL``
+     - fixed. The top's route step left 1 net as ``left``, which the ECO repaired
+   * - H6
+     - The diode check compared only the recorded net, not the diode's net in the final database.
+     - serious
+     - A diode whose present net no check named fails, and a fourth bad input moves a diode to another net.
+     - ``make check-ties-diodes-bad``
+     - fixed: the first top had 9 such diodes, and the ECO now removes them before it routes
+   * - H7
+     - The tile's abstract gave outputs a diffusion area on the pin layer, while the tile may join its driver only on a higher layer, and gives no metal area of the tile's own wires.
+     - serious
+     - Outputs and inputs get no diffusion area, so the top counts the gates that a tile output drives as unprotected. Inputs keep the gate area. The tile's own wire on an input net is not counted at the top.
+     - ``make antenna-strict`` on the merged top
+     - see ``make antenna-strict`` in the run record
+   * - H8
+     - The antenna repair after detailed routing runs the global router with the tiles as blocks, and about 126 nets reach it at the top instead of 19.
+     - minor
+     - None. The repair's diodes stand beside their gates, which the tiles do not cover. The run time is recorded.
+     - the top's layout
+     - passed: three rounds in the top's route step of 10 min
+   * - H9
+     - One tie could be kept by two groups if it drove pins of both.
+     - minor
+     - A group keeps a tie that no other group kept, and the step stops if it finds none.
+     - the tie step
+     - fixed
+   * - H10
+     - The delay tables' ties moved from the second row under the tiles to 12 um past the tables' keep-out, in front of the table mouths.
+     - minor
+     - Specification 10.5 states the new place. About 50 ties are left there, against 1,420 single ties before.
+     - the top's global route
+     - passed: no overflow at the top's global route
+   * - H11
+     - A tie of an R0 SRAM was put 12 um below the pin edge by its lower left corner, so that the cell reached into the keep-out, and other orientations were taken as R0.
+     - minor
+     - The cell height is taken off for R0, and any orientation other than R0 or MX stops the step.
+     - the tie step
+     - fixed
+   * - H12
+     - The tie step's cleanup went on over the pins of an instance it had destroyed.
+     - minor
+     - It leaves the instance's loop after the destroy.
+     - the tie step
+     - fixed
+   * - H13
+     - The hook after detailed routing copies the router's arguments, so settings such as ``DETAILED_ROUTE_ARGS`` would be lost.
+     - note
+     - None of them is set. Stated here.
+     - none
+     - open
+   * - H14
+     - The stage hashes: ``antenna.tcl`` is hashed with the route and final stages, ``ties.tcl`` with the floorplan, and the comment on the stand-alone scripts was stale.
+     - note
+     - Comment mended.
+     - none
+     - fixed
+   * - H15
+     - The tie step on release 1.3's placed top gave 3,069 pins on 647 ties, 2 port ties kept, farthest pin 41.7 um, no tie over 8.
+     - note
+     - None needed.
+     - the tie step
+     - passed
+   * - H16
+     - The documents gave the old strips, tile position, west pins, tie places and antenna diodes, and the top's frozen reason named release 1.3.
+     - minor
+     - Specification 10.1 to 10.5, 10.7 and the new 10.9, the integration notes and the frozen reason are updated.
+     - none
+     - fixed

@@ -309,7 +309,7 @@ of a late change, as given in the following table (specification, section
 =======  ==============================================  ===============================================
 Level    Grid                                            Further clusters
 =======  ==============================================  ===============================================
-Tile     3 x 4, pitch 189.9 x 159.7 um, 12 clusters      4 at the rounding and saturation, 4 at the
+Tile     3 x 4, pitch 189.9 x 151.2 um, 12 clusters      4 at the rounding and saturation, 4 at the
                                                          subarray accumulator
 Top      8 x 4, pitch 311.3 x 310.0 um, 12 clusters in   2 each at the register block, the sequencer,
          the south and north bands                       the feeders and the collector
@@ -676,3 +676,50 @@ top's worst path, from a table port's capture register to its read data,
 +0.565 ns.
 The flat clock skew rose from 0.381 ns to 0.450 ns, within the 0.6 ns limit,
 and every port register lies within 0.126 ns of its clock's mean.
+
+12. Release 1.4
+===============
+
+12.1 Change
+-----------
+
+Release 1.4 recovers area and power with the function, ports, registers,
+latency and throughput of release 1.3. Its RTL, testbench and constraints
+are those of release 1.3. Every mask of both levels changes. The changes
+are the following.
+
+* Tie cells are shared. One tie drives up to 8 constant pins within 60 um,
+  where each constant pin had a tie of its own (specification, section
+  10.9).
+* Antenna diodes stand only on nets that the antenna check of the detailed
+  routes found over the ratio.
+* The top's local clock trees are built from ``sg13g2_buf_4`` and
+  ``sg13g2_buf_8`` in place of ``sg13g2_buf_16``, and its repair after
+  placement no longer pads hold on ideal clocks.
+* The repair margins follow a correlation of the flow against sign-off.
+* The tile's outline is 579.36 x 612.36 um (579.36 x 646.38 um up to
+  release 1.3), and the tiles sit at y = 241.50 um.
+
+12.2 Interface to the chip
+--------------------------
+
+The top's outline, signal pins, pin order and supply pins are those of
+releases 1.2 and 1.3, and sign-off's ``frozen`` check holds them to
+release 1.2's final DEF (``start/``). The chip's floorplan, the outline
+and pins of the block's abstract and the supply connections of section 3
+therefore stay as they are. The tile's outline and pins change by design,
+so its ``frozen`` check keeps only its ports. The tile sits inside the top,
+and the chip sees only the top.
+
+The chip takes the whole GDS, the netlists, the timing models and the
+parasitics of release 1.4 and reruns its DRC, LVS and fill. Test patterns
+must be generated from the new netlists, since the scan chains were
+stitched anew.
+
+12.3 Figures
+------------
+
+The development run of 1.4 (runs, 2026-12-25-release-1.4-first) gives the
+figures in the following table against the release run of 1.3.
+
+TABLE_12_3

@@ -813,7 +813,7 @@ feeders' does at the top. The placement is given in the following table.
 =======  ================================  ===========================================
 Level    Grid                              Further clusters
 =======  ================================  ===========================================
-Tile     3 x 4, pitch 189.9 x 159.7 um,    4 at the rounding and saturation
+Tile     3 x 4, pitch 189.9 x 151.2 um,    4 at the rounding and saturation
          12 clusters                       registers (``u_subarray.sum_iq``), 4 at
                                            the subarray accumulator
                                            (``u_subarray.sum_i``, ``sum_q``)

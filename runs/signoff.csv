@@ -1,18 +1,18 @@
 name,figure,value
 bf_tile,bench_cycles,21639
 bf_tile,bench_cycles_per_sum,2
-bf_tile,cell_area_um2,236485
-bf_tile,core_area_um2,363974
-bf_tile,die_area_um2,374487
+bf_tile,cell_area_um2,224625
+bf_tile,core_area_um2,344591
+bf_tile,die_area_um2,354777
 bf_tile,excepted_endpoints,0
 bf_tile,exceptions,4
-bf_tile,hold_slack_ns,0.053951
+bf_tile,hold_slack_ns,0.04806
 bf_tile,period_ns,7.1428
-bf_tile,power_mw,9.23776
-bf_tile,setup_slack_ns,0.31769
+bf_tile,power_mw,8.61574
+bf_tile,setup_slack_ns,0.037543
 bf_tile,synth_cells,10672
 bf_tile,timed_endpoints,7924
-bf_tile,wire_length_um,539382
+bf_tile,wire_length_um,535327
 bf_top,bench_cycles,21639
 bf_top,bench_cycles_per_sum,2
 bf_top,cell_area_um2,246448

@@ -226,10 +226,13 @@ set tap_nets [concat [build_clock clk] [build_clock reg_clk]]
 # a buffer list it characterized with the kit's largest buffer and put
 # sg13g2_buf_16 at every level of the local trees (576 cells and 16.0 mW
 # at sign-off in release 1.3). The taps' trees take the tile's list, with
-# sg13g2_buf_4 at the leaves.
+# sg13g2_buf_4 at the leaves. With that list alone the tree builder still
+# put sg13g2_buf_8 on every inner level (535 cells, 8.96 mW of the local
+# trees' 9.44 mW in the first layout of release 1.4), where each drives a
+# few buffers over at most 100 um, so the inner levels take sg13g2_buf_4.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
     -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
     -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
     -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
     -buf_list $::env(CTS_BUF_LIST) -sink_clustering_buffer $::env(CTS_SINK_BUFFER) \
-    -apply_ndr none -clk_nets $tap_nets]
+    -tree_buf $::env(CTS_TREE_BUFFER) -apply_ndr none -clk_nets $tap_nets]

@@ -115,6 +115,7 @@ export CTS_CLUSTER_DIAMETER   = 60
 export CTS_BUF_DISTANCE       = 100
 export CTS_BUF_LIST           = sg13g2_buf_4 sg13g2_buf_8
 export CTS_SINK_BUFFER        = sg13g2_buf_4
+export CTS_TREE_BUFFER        = sg13g2_buf_4
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(BLOCK_DIR)/clock_tree.tcl
 export POST_CTS_TCL           = $(BLOCK_DIR)/clock.tcl

@@ -18,6 +18,15 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
+# Test inputs
+# Sign-off holds test_mode and scan_en by case analysis in both modes, so
+# no path from them is timed there, and the flow leaves them free only for
+# buffering and hold. In the first layouts of release 1.4 this stage's
+# setup repair rebuffered the test_mode tree on those paths and moved 11
+# antenna diodes onto new nets, so it repairs no setup from them. Slew,
+# capacitance and hold are repaired on them as before.
+set_false_path -setup -from [get_ports {test_mode scan_en}]
+
 set block [ord::get_db_block]
 
 # ============================================================================
@@ -449,10 +458,6 @@ repair_timing -hold -hold_margin 0.03
 detailed_placement
 check_placement
 
-foreach net [drop_unnamed_diodes] {
-    dict set changed [$net getName] $net
-}
-
 # Nets of new, resized or moved instances lose their wires and are routed
 # again.
 foreach inst [$block getInsts] {
@@ -732,9 +737,6 @@ for {set round 1} {$round <= 3} {incr round} {
             dict set changed [$net getName] $net
         }
     }
-    foreach net [drop_unnamed_diodes] {
-        dict set changed [$net getName] $net
-    }
     puts "eco: routed round $round, [llength $resized] cells resized or added, [dict size $changed] nets routed again"
     if {![dict size $changed]} {
         as_cover global_route -end_incremental
@@ -751,9 +753,76 @@ for {set round 1} {$round <= 3} {incr round} {
     detailed_route {*}$route_arguments
     antenna_repair eco eco_round_$round $route_arguments
 }
-if {[antenna_violations $::env(REPORTS_DIR)/5_4_eco_antennas.log] ne ""} {
-    puts "eco: nets over the antenna ratio are left, see 5_4_eco_antennas.log"
+# A repair that buffers a net can leave a diode on a new net that no check
+# named. Those diodes are removed and their nets routed again. A net that
+# the check then finds over the ratio gets a diode beside each of its gates
+# here, recorded as the repair's are, because the antenna repair stops on
+# a database that lost diodes in the same session (signal 11 in
+# setDiodeLoc).
+proc reroute {nets} {
+    as_cover global_route -start_incremental
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    as_cover global_route -end_incremental
+    detailed_route {*}$::route_arguments
 }
+
+set dropped [drop_unnamed_diodes]
+if {[llength $dropped]} {
+    reroute $dropped
+    set over [antenna_violations $::env(REPORTS_DIR)/5_4_eco_antennas_dropped.log]
+    if {[llength $over]} {
+        set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+        set nets_record [open $::env(RESULTS_DIR)/antenna_eco_nets.tsv a]
+        set diodes_record [open $::env(RESULTS_DIR)/antenna_eco_diodes.tsv a]
+        set locked {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        set index 0
+        set nets {}
+        foreach name $over {
+            set net [$block findNet $name]
+            puts $nets_record "eco_final\t1\t$name"
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+                set diode [odb::dbInst_create $block $diode_master eco_diode_$index]
+                lassign [$iterm getAvgXY] found x y
+                $diode setLocation $x $y
+                $diode setPlacementStatus PLACED
+                [$diode findITerm A] connect $net
+                puts $diodes_record "eco_final\t1\teco_diode_$index\t$name"
+                incr index
+            }
+            lappend nets $net
+        }
+        close $nets_record
+        close $diodes_record
+        global_connect
+        detailed_placement
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
+        }
+        check_placement
+        puts "eco: $index diodes placed beside the gates of [llength $over] nets over the ratio"
+        reroute $nets
+    }
+}
+set left [antenna_violations $::env(REPORTS_DIR)/5_4_eco_antennas.log]
+set channel [open $::env(RESULTS_DIR)/antenna_eco_nets.tsv a]
+foreach net $left {
+    puts $channel "eco_final\tleft\t$net"
+}
+close $channel
+puts "eco: [llength $left] nets over the antenna ratio at the end"
+
 
 # ============================================================================
 # Fill and result

@@ -23,6 +23,22 @@ final database of the release run (`runs/2026-12-25-release-1.3.rst`).
 The 2.10 um between the buffers of each pair is below the picture's
 resolution; `runs/bf_top-1.3-pair.png` shows one pair's gap.
 
+**Release 1.4 is in progress and not signed off.** It recovers area and
+power at both levels with the RTL, testbench, constraints, ports and pins
+of release 1.3: tie cells are shared (up to 8 constant pins a tie), antenna
+diodes go only on nets that the check of the detailed routes finds over the
+ratio, the top's local clock trees use `sg13g2_buf_4` and `sg13g2_buf_8`
+in place of `sg13g2_buf_16`, the repair margins follow a measured
+correlation of the flow against sign-off (`runs/2026-12-25-correlation.rst`),
+and the tile's outline shrinks to 579.36 x 612.36 um at 58% start
+utilization (specification, sections 10.2 and 10.9). A development build
+of the working tree gave the figures in the following table
+(`runs/2026-12-25-release-1.4-first.rst`). `make signoff` and
+`make handoff` from a clean checkout and `signoff run --release` have not
+been run for it, so release 1.3 stays the signed-off design.
+
+RELEASE_14_TABLE
+
 **Release 1.3** respins every mask of both levels. It is built by the full
 flow from the RTL, which now carries the symmetric saturation of release
 1.2 (-32767 to 32767, specification section 5.3) as the design, and it
@@ -254,10 +270,16 @@ that they are not mistaken for results.
   The tile's abstract keeps 10 um Metal5 bands along its pin edges and
   leaves its east margin of 4.80 um open, where it has no shapes.
 * The flow's antenna repair after global routing stalled in its incremental
-  route in every attempt on this top. Diodes are placed before routing
-  instead, and the ECO stage removes those that the repair left far from
-  their gates. The tile's abstract carries no antenna values, so the tile
-  inputs are judged only by `make antenna-strict` on the merged GDS.
+  route in every attempt on this top. Up to release 1.3 diodes were placed
+  before routing on every gate of a long net (3,238 at the top). From
+  release 1.4 the antenna check of the detailed routes names the nets and
+  the repair after detailed routing places the diodes (`flow/lib/antenna.tcl`).
+  The repair crashes (signal 11) on a database that lost diodes in the same
+  session, so the ECO removes the diodes that its own buffering left on new
+  nets only at its end, and places any diode that those nets then need
+  itself. The tile's abstract gives its inputs' gate area but no diffusion
+  and none of the tile's own wire on the pin's net, so `make
+  antenna-strict` on the merged GDS judges the tile's side in full.
 * The ECO stage (`flow/bf_top/eco.tcl`) routes every signal wire again,
   because the detailed router cannot read back its own wires at macro pins
   (DRT-1010). Re-extracting the routed top in the same session dropped the
