@@ -597,7 +597,7 @@ reading gave the findings in the following table.
      - serious
      - Outputs and inputs get no diffusion area, so the top counts the gates that a tile output drives as unprotected. Inputs keep the gate area. The tile's own wire on an input net is not counted at the top.
      - ``make antenna-strict`` on the merged top
-     - see ``make antenna-strict`` in the run record
+     - failed: ``make antenna-strict`` on the top of the development build marks one net over the ratio and gates at four places at 217 to 220 (``signoff/pending``)
    * - H8
      - The antenna repair after detailed routing runs the global router with the tiles as blocks, and about 126 nets reach it at the top instead of 19.
      - minor
@@ -652,3 +652,9 @@ reading gave the findings in the following table.
      - Specification 10.1 to 10.5, 10.7 and the new 10.9, the integration notes and the frozen reason are updated.
      - none
      - fixed
+   * - H17
+     - Found in the first layouts, not by the reading: the ECO's slew, capacitance and fanout repair moved 11 diodes onto new nets, and the antenna repair stopped with signal 11 on a database that had lost diodes in the same session.
+     - serious
+     - The ECO removes such diodes at its end, and a net then over the ratio gets the ECO's own diodes beside its gates. A last repair in a session of its own stopped with signal 11 as well.
+     - ``make check-ties-diodes-bf_top``, sign-off ``antenna``
+     - open: one net (``net6795``) over the ratio in the development build

@@ -722,4 +722,20 @@ stitched anew.
 The development run of 1.4 (runs, 2026-12-25-release-1.4-first) gives the
 figures in the following table against the release run of 1.3.
 
-TABLE_12_3
+==============================  ==========  ==========  ==========  ==========
+Figure                          Tile 1.3    Tile 1.4    Top 1.3     Top 1.4   
+==============================  ==========  ==========  ==========  ==========
+Placed cells                    13,974      12,459      14,021      8,230
+Cell area (um2)                 236,485     224,625     246,448     192,829
+Power, tiles included           9.24 mW     8.62 mW     77.00 mW    65.88 mW
+Clock tree power                2.89 mW     2.27 mW     22.28 mW    13.72 mW
+Setup slack, slow corner        +0.318 ns   +0.038 ns   +0.565 ns   +0.317 ns
+Hold slack, fast corner         +0.054 ns   +0.048 ns   +0.019 ns   +0.004 ns
+Static IR drop                  0.071%      0.064%      0.53%       0.36%
+Clock latency, slow corner      1.38 ns     1.42 ns     3.27 ns     3.26 ns
+==============================  ==========  ==========  ==========  ==========
+
+The tile signs off. The top does not: one net stays over the antenna
+ratio (section 9 and the README's known weaknesses). The timing models of
+the top are those of this development build, and the hand-off was not
+written from it.

@@ -671,6 +671,12 @@ extracts the top as sign-off does, puts a buffer at every input port that
 reaches a flop directly, repairs slew, capacitance, setup and hold, makes
 every driver of an SRAM input above 75% of the pin's slew limit stronger,
 routes every signal net again and repeats the antenna check and repair.
+Its repair of slew, capacitance and fanout can move a diode onto a new
+net behind a buffer. A diode that a repair left on a net that no check
+named is removed at the end of the stage, because the antenna repair
+stops on a database that lost diodes in the same session, and a net then
+over the ratio gets a diode beside each of its gates, recorded as the
+repair's diodes are.
 
 10.6 Power grid
 ---------------

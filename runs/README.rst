@@ -82,6 +82,10 @@ Date        Run                              Stage       WNS (ns)  TNS (ns)  Hol
 2026-12-25  bf_tile, release 1.3 (c411ff3)   final       +0.318    0.00      +0.054    0         0      236,485
 2026-12-25  bf_top, release 1.3 (c411ff3)    final       +0.565    0.00      +0.019    0         0      246,448
 2026-12-25  bf_top 1.3, flattened DRC        final       not run   not run   not run   not run   0      not recorded
+2026-12-25  bf_tile 1.4, first layout (T1)   final       -0.072    -0.37     +0.046    0         0      224,447
+2026-12-25  bf_top 1.4 on T1 (P1)            final       +0.318    0.00      +0.024    0         0      194,603
+2026-12-25  bf_tile 1.4, margin 0.35 (T2)    final       +0.038    0.00      +0.048    0         0      224,625
+2026-12-25  bf_top 1.4 on T2 (P4)            final       +0.317    0.00      +0.004    0         0      192,829
 ==========  ===============================  ==========  ========  ========  ========  ========  =====  ============
 
 The last two bf_tile rows and the routed bf_top row give sign-off figures
@@ -124,3 +128,8 @@ The first layout of release 1.3 (``2026-12-25-release-1.3-first.rst``)
 failed sign-off's electrical check on one SRAM input of the top, and four
 checks of its top run were not judged; its figures are sign-off's. Release 1.3 and
 the flattened DRC of its merged top are in ``2026-12-25-release-1.3.rst``.
+The correlation of the flow's global route with sign-off on release 1.3,
+which sets the margins of release 1.4, is in ``2026-12-25-correlation.rst``,
+the cause of the extra rules' M2.c1 markers in ``2026-12-25-m2c1.rst``, and
+the first layouts of release 1.4 (T1, P1, T2 and the top's ECO trials P2 to
+P4) in ``2026-12-25-release-1.4-first.rst``, with sign-off figures.

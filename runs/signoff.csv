@@ -15,16 +15,16 @@ bf_tile,timed_endpoints,7924
 bf_tile,wire_length_um,535327
 bf_top,bench_cycles,21639
 bf_top,bench_cycles_per_sum,2
-bf_top,cell_area_um2,246448
+bf_top,cell_area_um2,192829
 bf_top,core_area_um2,3.0875e+06
 bf_top,die_area_um2,3.125e+06
 bf_top,excepted_endpoints,12
 bf_top,exceptions,8
-bf_top,hold_slack_ns,0.019497
+bf_top,hold_slack_ns,0.003541
 bf_top,max_delays_ns,21.4284
 bf_top,period_ns,7.1428
-bf_top,power_mw,76.9994
-bf_top,setup_slack_ns,0.564843
+bf_top,power_mw,65.8835
+bf_top,setup_slack_ns,0.316941
 bf_top,synth_cells,3912
 bf_top,timed_endpoints,10174
-bf_top,wire_length_um,1.22255e+06
+bf_top,wire_length_um,1.08079e+06

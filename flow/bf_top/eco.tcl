@@ -18,15 +18,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
-# Test inputs
-# Sign-off holds test_mode and scan_en by case analysis in both modes, so
-# no path from them is timed there, and the flow leaves them free only for
-# buffering and hold. In the first layouts of release 1.4 this stage's
-# setup repair rebuffered the test_mode tree on those paths and moved 11
-# antenna diodes onto new nets, so it repairs no setup from them. Slew,
-# capacitance and hold are repaired on them as before.
-set_false_path -setup -from [get_ports {test_mode scan_en}]
-
 set block [ord::get_db_block]
 
 # ============================================================================

@@ -37,7 +37,27 @@ of the working tree gave the figures in the following table
 `make handoff` from a clean checkout and `signoff run --release` have not
 been run for it, so release 1.3 stays the signed-off design.
 
-RELEASE_14_TABLE
+| Figure | bf_tile 1.3 | bf_tile 1.4 (T2) | bf_top 1.3 | bf_top 1.4 (P4) | Goal of 1.4 |
+|---|---|---|---|---|---|
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` (29 checks) | `SIGNOFF PASS` | not signed off: `antenna` fails on one net (`signoff/pending`) | `SIGNOFF PASS` |
+| Placed cells | 13,974 | 12,459 | 14,021 | 8,230 | |
+| Cell area | 236,485 um2 | 224,625 um2 | 246,448 um2 | 192,829 um2 | tile 227,000, top 205,000 |
+| Power | 9.24 mW | 8.62 mW | 77.00 mW | 65.88 mW (own 31.42 mW) | tile 9.24, top 68.0 |
+| Clock tree power | 2.89 mW | 2.27 mW | 22.28 mW | 13.72 mW | |
+| Ties (spares' apart), diodes | 1,856, 4 | 306, 3 | 3,071, 3,238 | 658, 276 | |
+| Setup, slow corner | +0.318 ns | +0.038 ns | +0.565 ns | +0.317 ns | at least 0 |
+| Hold, fast corner | +0.054 ns | +0.048 ns | +0.019 ns | +0.004 ns | at least 0 |
+| Static IR drop | 0.071% | 0.064% | 0.53% | 0.36% | as in 1.3 |
+| Outline | 579.36 x 646.38 um | 579.36 x 612.36 um | 2,500 x 1,250 um | 2,500 x 1,250 um (frozen) | tile 354,777 um2 |
+
+The goals on area and power are met at both levels. The top is not signed
+off: its `antenna` check fails on one net (`net6795`, ratio 394.8 against
+200), which `make check-ties-diodes-bf_top` reports too, and `make
+antenna-strict` finds that net and gates at four more places at ratios of
+217 to 220.02 (the last above the allowance of 220), where release 1.3
+had diodes on every gate of a long net. The tile's setup slack is
++0.038 ns. These stay in `signoff/pending` and are the next work, with the
+release run of 1.4.
 
 **Release 1.3** respins every mask of both levels. It is built by the full
 flow from the RTL, which now carries the symmetric saturation of release
@@ -66,9 +86,9 @@ SRAM gives alone, where release 1.2 had 100 at the abutted pairs. The run record
 since they differ from release 1.2's by more than the record check allows,
 and the commit after `c411ff3` carries them. The kit's extra rules on the
 merged top (`make drc-extra`, run once on this release) give 6 markers of
-M2.c1 inside a row decoder cell of the sample buffer SRAMs, whose cause was
-not found; `signoff/pending` lists them, and they stay open (known
-weaknesses).
+M2.c1 inside a row decoder cell of the sample buffer SRAMs, which the
+deck's flat mode does not give (`runs/2026-12-25-m2c1.rst`);
+`signoff/pending` lists them, and they stay open (known weaknesses).
 
 The following table gives the figures of the release run against release
 1.2.
@@ -223,6 +243,18 @@ A release is run from a clean clone with an empty build folder and without
 manifest names a clean commit. Sign-off's `record` check then holds the
 release run to the figures that `runs/signoff.csv` already holds.
 
+`make check-ties-diodes-LEVEL` checks each final database for ties over 8
+pins or farther than 60 um from a pin, and for diodes on nets that no
+antenna check named (specification, section 10.9), with
+`make check-ties-diodes-bad` for its four bad inputs.
+`make power-groups-LEVEL` writes count, area and power by cell class from
+the final database and sign-off's power table (`scripts/power_groups.py`),
+with `make power-groups-bad`. `scripts/correlation.sh LEVEL BUILD OUT`
+compares the flow's global route with sign-off on a build, which sets the
+repair margins (`runs/2026-12-25-correlation.rst`). The goals of release
+1.4 on area, power and slack stand as `[[goal]]` in
+`signoff/bf_tile.toml` and `signoff/bf_top.toml`.
+
 Flow stages run per block: `make synth-bf_tile`, `make place-bf_tile`,
 `make views-bf_tile`, `make final-bf_top`, and so on (`make help`). The top
 is built around the tile's views from the stage that `VIEWS_FROM` names
@@ -276,8 +308,9 @@ that they are not mistaken for results.
   the repair after detailed routing places the diodes (`flow/lib/antenna.tcl`).
   The repair crashes (signal 11) on a database that lost diodes in the same
   session, so the ECO removes the diodes that its own buffering left on new
-  nets only at its end, and places any diode that those nets then need
-  itself. The tile's abstract gives its inputs' gate area but no diffusion
+  nets at its end and places any diode that those nets then need itself.
+  In the development build one such net (`net6795`) stays over the ratio,
+  because the router joined those diodes above Metal2 (`signoff/pending`). The tile's abstract gives its inputs' gate area but no diffusion
   and none of the tile's own wire on the pin's net, so `make
   antenna-strict` on the merged GDS judges the tile's side in full.
 * The ECO stage (`flow/bf_top/eco.tcl`) routes every signal wire again,
@@ -301,10 +334,14 @@ that they are not mistaken for results.
 * The kit's extra rules on the merged top GDS of release 1.3 (`make
   drc-extra`) give 6 markers of M2.c1 (Metal2 endcap enclosure of Via1,
   0.05 um), all inside `RM_IHPSG13_2P_ROWDEC6` of the sample buffer SRAMs.
-  The same SRAM alone gives none in R0 or in MX, and no Metal2 or Via1 of
-  the top's own lies within 0.6 um of those places, so their cause is not
-  known (`runs/2026-12-25-release-1.3.rst`). Sign-off's DRC, which runs the
-  extra rules with the SRAMs as black boxes, passes.
+  The deck's flat mode gives none of them, on clips of the merged top and
+  on the kit's SRAM placed as in the top, while deep mode gives 0 to 6 for
+  the same layout with its cell order, at a Via1 that the kit places twice,
+  so they come from KLayout's deep mode (`runs/2026-12-25-m2c1.rst`).
+  `make drc-extra` counts them until it confirms markers inside the kit's
+  macros by a flat run on a clip, and it was not run on release 1.4.
+  Sign-off's DRC, which runs the extra rules with the SRAMs as black
+  boxes, passes.
 * Up to release 1.2 the sample buffer SRAMs abutted in pairs, one in N and
   one in FS, and at the shared edge the two kit layouts brought their NWell
   within 0.01 um (NW.b) and their Metal2 within 0.06 um (M2.b) of each
