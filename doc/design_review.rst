@@ -32,7 +32,7 @@ The first review produced the findings in the following table.
    * - R1
      - Tile frames that lag in steps leave the last sums of a line inside the tiles when sample valid stays low after it.
      - serious
-     - Every stage after the buffer write lags by a fixed number of cycles (specification 6.1), so a line drains within 21 cycles.
+     - Every stage after the buffer write lags by a fixed number of cycles (specification 6.1), so a line drains within 24 cycles.
      - ``drops``, which ends with valid low and requires every sum of the last period.
      - passed
    * - R2
@@ -68,7 +68,7 @@ The first review produced the findings in the following table.
    * - R7
      - Table accesses are answered while the clk domain is in reset.
      - serious
-     - No access is accepted while either domain is in reset or not yet released.
+     - No AXI4-Lite access is accepted after the second ``reg_clk`` edge that follows a fall of either reset while it stays low, or before both synchronizers have released their domains.
      - ``rst_clk`` and ``rst_reg`` (an access in the first cycle after each release).
      - passed
    * - R8

@@ -149,7 +149,8 @@ One that finds it at 0 is performed and completes with OKAY.
 The slave handles one access at a time. A write is accepted when
 ``s_axi_awvalid`` and ``s_axi_wvalid`` are both 1, in a cycle with
 ``s_axi_awready`` = ``s_axi_wready`` = 1 (the two readies are 1 only in a
-cycle in which both valids are 1), and a read when ``s_axi_arvalid``
+cycle in which both valids are 1, while the master holds its valids as
+AXI4-Lite requires), and a read when ``s_axi_arvalid``
 is 1 in a cycle with ``s_axi_arready`` = 1. The response stays valid until
 the master takes it, and no new access is accepted before then. Valid
 signals may rise in any order, and the slave waits for both halves of a
@@ -164,9 +165,12 @@ following table.
 ====================================================  ==========================================
 Case                                                  Outcome
 ====================================================  ==========================================
-write and read both valid when the slave chooses      the write is accepted first and completes
-                                                      before the read is accepted, so a read of
-                                                      the same address returns the new value
+write and read both valid at the ``reg_clk`` edge     the write is accepted first and completes
+before acceptance, where the slave chooses            before the read is accepted, so a read of
+                                                      the same address returns the new value; a
+                                                      read chosen there is accepted first even if
+                                                      the write becomes whole before its
+                                                      acceptance
 CTRL write and a table access                         the order of acceptance; an access after
                                                       a write of ACQ_EN = 1 gets SLVERR, and
                                                       one after ACQ_EN = 0 is performed
@@ -183,7 +187,11 @@ the write, which is before the next access can be accepted.
 --------------------------
 
 Software loads the tables and zone registers with ``CTRL.ACQ_EN`` = 0, then
-sets ``ACQ_EN``. The next line start is the first acquired line. Setting
+sets ``ACQ_EN``. The next line start is the first acquired line. A line
+start that takes effect (section 3.2 of the specification) 3 or more cycles
+after the write of ``ACQ_EN`` = 1 is accepted is acquired, and one that takes
+effect up to 2 cycles after it is not, with the cycles counted as in the
+stop window of section 3.3 of the specification. Setting
 ``ACQ_EN`` to 0 stops acquisition at once (section 3.3 of the
 specification), after which the tables can be accessed again.
 

@@ -89,18 +89,22 @@ contents.
 
 A reset of one domain alone has the following effects.
 
-* ``rst_n`` alone stops all output sums in flight, and no line is acquired
-  until the next line start that finds acquisition enabled (section 4.4). The
-  registers of the bus keep their values. An AXI4-Lite access that was
-  accepted and not yet answered is answered with SLVERR (section 7.5).
+* ``rst_n`` alone stops all output sums in flight. A sum due in the cycle in
+  which ``rst_n`` falls or in the next cycle may still be presented, and none
+  later. No line is acquired until the next line start that finds
+  acquisition enabled (section 3.3). The registers of the bus keep their
+  values. A delay-table access that was accepted and not yet answered is
+  answered with SLVERR, and a register access completes as usual (ports and
+  registers, section 5).
 * ``reg_rst_n`` alone clears ``CTRL.ACQ_EN``. The ``clk`` domain therefore
   stops acquisition within two ``clk`` cycles of the internal reset, and
   sums already fed to the tiles still leave the block. A delay-table access
   that the ``clk`` domain had taken before the reset completes in the table
   as a whole. One that it had not taken is dropped as a whole.
 
-No AXI4-Lite transfer is accepted while either reset is asserted or its
-synchronizer has not yet released it (``doc/interface.rst``, section 4).
+No AXI4-Lite access is accepted after the second ``reg_clk`` edge that
+follows a fall of either reset while it stays low, or before both
+synchronizers have released their domains (ports and registers, section 5).
 
 3. Frames
 =========
@@ -159,7 +163,8 @@ Frame counters and buffer writes run at every step, whether a line is
 acquired or not.
 
 A stop by a write of ``ACQ_EN`` = 0 or by ``reg_rst_n`` takes effect within a
-window. Steps whose samples are presented up to 3 cycles before the write is
+window, with the port cycle that ends at the acceptance edge counted as
+cycle 0. Steps whose samples are presented up to 3 cycles before the write is
 accepted (2 cycles before the ``reg_rst_n`` pin falls) are fed, steps
 presented 8 or more cycles after it (16 after the pin falls) are not, and
 steps between may be fed or not. Sums therefore form a prefix of the line's
@@ -188,8 +193,8 @@ The zone of period n (n of at least 1) is
 
    zone(n) = 1 + (number of z in 2..7 for which n >= ZONE_START[z])
 
-where ``ZONE_START[z]`` are the six zone registers (``doc/interface.rst``,
-section 3). With increasing zone starts, zone z covers the periods from
+where ``ZONE_START[z]`` are the six zone registers (ports and
+registers, section 3). With increasing zone starts, zone z covers the periods from
 ZONE_START[z] up to the next start. The formula holds for any values of the
 zone starts, in any order. A zone start of 0xFFFF is reached in period 65535,
 where the period count saturates. Period 0 uses entry 0.
@@ -332,8 +337,8 @@ cycles apart, and groups are at least 8 cycles apart, so at most one sum is
 presented in any cycle. Sums leave in the order of period, then subarray,
 then tile.
 
-A line drains within D + 14 = 21 cycles of its last valid sample, whatever
-``adc_valid`` does afterwards.
+A line drains within 24 cycles (18 + 2 x 3) of its last valid sample,
+whatever ``adc_valid`` does afterwards.
 
 6.3 Throughput
 --------------
