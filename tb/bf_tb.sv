@@ -17,6 +17,7 @@ module bf_tb;
   localparam int          DRAIN        = 21;
   localparam int          RST_EDGES    = 8;       // rst_n, clk edges
   localparam int          REG_EDGES    = 4;       // reg_rst_n, reg_clk edges
+  localparam int          WINDOW_EDGES = 2;       // reg_clk edges after a reset fall that may still accept
   localparam int          ACQ_SETTLE   = 16;
   localparam int          MAX_LINES    = 64;
   localparam int          MAX_SAMPLES  = 1 << 17;
@@ -218,6 +219,7 @@ module bf_tb;
   logic [31:0] r_last_data;
   int          reg_low;               // reg_clk edges with reg_rst_n low
   int          rst_low;               // clk edges with rst_n low
+  int          rst_low_reg;           // reg_clk edges with rst_n low
   int          write_accept_cycle;
   int          read_accept_cycle;
   int          b_cycle;
@@ -885,20 +887,23 @@ module bf_tb;
     logic r_hs;
     logic write_done;
 
-    reg_low = (reg_rst_n === 1'b1) ? 0 : reg_low + 1;
-    aw_hs   = s_axi_awvalid && s_axi_awready === 1'b1;
-    w_hs    = s_axi_wvalid && s_axi_wready === 1'b1;
-    ar_hs   = s_axi_arvalid && s_axi_arready === 1'b1;
-    b_hs    = s_axi_bvalid === 1'b1 && s_axi_bready;
-    r_hs    = s_axi_rvalid === 1'b1 && s_axi_rready;
+    reg_low     = (reg_rst_n === 1'b1) ? 0 : reg_low + 1;
+    rst_low_reg = (rst_n === 1'b1) ? 0 : rst_low_reg + 1;
+    aw_hs       = s_axi_awvalid && s_axi_awready === 1'b1;
+    w_hs        = s_axi_wvalid && s_axi_wready === 1'b1;
+    ar_hs       = s_axi_arvalid && s_axi_arready === 1'b1;
+    b_hs        = s_axi_bvalid === 1'b1 && s_axi_bready;
+    r_hs        = s_axi_rvalid === 1'b1 && s_axi_rready;
 
     if (axi_checking) begin
       if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
         fail("an AXI ready or valid output is unknown");
-      if ((reg_low >= REG_EDGES || rst_low >= RST_EDGES - 1) &&
+      // rst_n is counted on reg_clk here, because rst_low may or may not
+      // have taken this edge yet.
+      if ((reg_low > WINDOW_EDGES || rst_low_reg > WINDOW_EDGES) &&
           (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
-        fail($sformatf("AXI ready during reset (rst_n low %0d clk edges, reg_rst_n low %0d reg_clk edges)",
-                       rst_low, reg_low));
+        fail($sformatf("AXI ready during reset (rst_n low %0d reg_clk and %0d clk edges, reg_rst_n low %0d)",
+                       rst_low_reg, rst_low, reg_low));
       if (reg_low >= REG_EDGES && (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0))
         fail("AXI response valid during reg_clk reset");
       if (reg_low == 0) begin
@@ -1871,6 +1876,9 @@ module bf_tb;
       read_reg(address);
     end
 
+    // accesses raised just after the fall
+    window_trials();
+
     // everything still works
     restore_tables();
     set_acquisition(1'b1);
@@ -1940,6 +1948,120 @@ module bf_tb;
     set_acquisition(1'b1);
     push_idle(8);
     push_line(3 % lines);
+    wait_drain();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // rst_window: accesses raised just after an rst_n fall
+  // --------------------------------------------------------------------------
+
+  // The access is raised after the first reg_clk edge that follows the fall
+  // and held. It may be accepted at the second edge, never from the third
+  // edge on while rst_n is low. phase 0 drops rst_n just after a reg_clk
+  // edge and phase 1 between two.
+  task automatic window_trial(logic [12:0] address, bit write, int phase);
+    int          fall;
+    int          third;
+    int          accepted;
+    int          accept_cycle;
+    int          expected;
+    int          resp;
+    int          read_resp;
+    int          word;
+    logic        early;
+    logic [31:0] data;
+    logic [31:0] old_half;
+    logic [31:0] new_half;
+    logic [32:0] wanted;
+    string       kind;
+
+    kind     = write ? "write" : "read";
+    word     = table_word(address);
+    old_half = table_shadow[word][32*address[2] +: 32];
+    new_half = region(address) == R_TABLE ? ~old_half : {16'h0, 16'hC3A0 ^ 16'(phase)};
+
+    // reg_clk rises on odd cycles
+    @(negedge clk);
+    while ((cycle + phase) % 2 == 0)
+      @(negedge clk);
+    fall     = cycle + 1;
+    third    = fall + 4 + (1 - fall % 2);
+    accepted = accepts;
+    fork
+      pulse_rst_n();
+      begin
+        axi_next();
+        if (write)
+          axi_write(address, new_half, 4'hF, resp);
+        else
+          axi_read(address, data, resp);
+      end
+    join
+
+    // acceptance
+    accept_cycle = write ? write_accept_cycle : read_accept_cycle;
+    if (accepts == accepted) begin
+      fail($sformatf("%s of %h raised after an rst_n fall was never accepted", kind, address));
+      return;
+    end
+    if (accept_cycle >= third && accept_cycle < last_release_cycle)
+      fail($sformatf("%s of %h accepted at reg_clk edge %0d after an rst_n fall (phase %0d), rst_n still low",
+                     kind, address, (accept_cycle - third) / 2 + WINDOW_EDGES + 1, phase));
+    if (accept_cycle > last_release_cycle + 16 + 1)
+      fail($sformatf("%s of %h held through rst_n accepted %0d clk cycles after the release",
+                     kind, address, accept_cycle - last_release_cycle));
+
+    // A table access taken under rst_n ends with SLVERR, and a write may
+    // still reach the word.
+    early    = accept_cycle < last_release_cycle;
+    expected = write ? write_response(address) : read_response(address);
+    if (early && region(address) == R_TABLE)
+      expected = SLVERR;
+    if (resp != expected)
+      fail($sformatf("%s of %h across rst_n (phase %0d): response %0d, expected %0d",
+                     kind, address, phase, resp, expected));
+    if (!write) begin
+      wanted = read_expectation(address);
+      if (resp == SLVERR && data !== 32'h0)
+        fail($sformatf("read of %h across rst_n with SLVERR returned %h", address, data));
+      else if (resp == OKAY && !wanted[32] && data !== wanted[31:0])
+        fail($sformatf("read of %h across rst_n returned %h, expected %h", address, data, wanted[31:0]));
+    end else if (resp == OKAY) begin
+      apply_write(address, new_half, 4'hF);
+    end else if (early && region(address) == R_TABLE) begin
+      repeat (ACQ_SETTLE) @(negedge clk);
+      axi_read(address, data, read_resp);
+      if (read_resp != OKAY || (data !== old_half && data !== new_half))
+        fail($sformatf("table half after a write under rst_n: %h (response %0d), old %h, new %h",
+                       data, read_resp, old_half, new_half));
+      if (data === new_half)
+        table_shadow[word][32*address[2] +: 32] = new_half;
+    end
+
+    // the bus after the release
+    repeat (ACQ_SETTLE) @(negedge clk);
+    read_reg(address);
+  endtask
+
+  // Zone 3 and a table half, read and written, in both phases
+  task automatic window_trials();
+    for (int phase = 0; phase < 2; phase++)
+      for (int write = 0; write < 2; write++) begin
+        window_trial(ZONE_BASE + 13'd4, write, phase);
+        window_trial(table_address(phase, 90 + write, write), write, phase);
+      end
+    load_zones();
+    restore_tables();
+  endtask
+
+  // The trials alone, on the main case. The regression runs them inside
+  // rst_clk instead, because sign-off allows the bench twelve runs.
+  task automatic run_rst_window();
+    setup_case("main");
+    window_trials();
+    set_acquisition(1'b1);
+    push_idle(8);
+    push_line(0);
     wait_drain();
   endtask
 
@@ -2344,6 +2466,7 @@ module bf_tb;
     r_wait             = 1'b0;
     reg_low            = 0;
     rst_low            = 0;
+    rst_low_reg        = 0;
     write_accept_cycle = 0;
     read_accept_cycle  = 0;
     b_cycle            = 0;
@@ -2389,19 +2512,20 @@ module bf_tb;
 
     power_up();
     case (test)
-      "workload":  run_workload();
-      "drops":     run_drops();
-      "linestart": run_linestart();
-      "acq":       run_acq();
-      "axi":       run_axi();
-      "rst_clk":   run_rst_clk();
-      "rst_reg":   run_rst_reg();
-      "rst_both":  run_rst_both();
-      "saturate":  run_saturate();
-      "carrier":   run_carrier();
-      "testmode":  run_testmode();
-      "period":    run_period();
-      default:     fail({"unknown test ", test});
+      "workload":   run_workload();
+      "drops":      run_drops();
+      "linestart":  run_linestart();
+      "acq":        run_acq();
+      "axi":        run_axi();
+      "rst_clk":    run_rst_clk();
+      "rst_reg":    run_rst_reg();
+      "rst_window": run_rst_window();
+      "rst_both":   run_rst_both();
+      "saturate":   run_saturate();
+      "carrier":    run_carrier();
+      "testmode":   run_testmode();
+      "period":     run_period();
+      default:      fail({"unknown test ", test});
     endcase
     finish_run(test != "axi");
   end
