@@ -129,9 +129,10 @@ module bf_regs
   // Answer
   // ==========================================================================
 
-  // clk_ready is the clk reset seen on reg_clk. Nothing is accepted without
-  // it, and a table access that loses it is answered with SLVERR at once.
-  // A late ack from the table port is then ignored.
+  // clk_ready is the synchronized clk reset, read on reg_clk as data (both
+  // clocks come from one generator, so this is a timed path). A ready is
+  // raised only with it, and a table access that loses it is answered with
+  // SLVERR at once. A late ack from the table port is then ignored.
   logic        clk_ready;
   logic [1:0]  ack;
   logic [1:0]  ack_error;
@@ -154,6 +155,8 @@ module bf_regs
     ack_error <= table_error;
     ack_data  <= table_read_data;
   end
+
+  assign clk_ready = clk_rst_n;
 
   always_comb begin
     finish       = 1'b0;
@@ -195,7 +198,6 @@ module bf_regs
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       state         <= IDLE;
-      clk_ready     <= 1'b0;
       write_ready   <= 1'b0;
       read_ready    <= 1'b0;
       access_write  <= 1'b0;
@@ -205,7 +207,6 @@ module bf_regs
       response      <= OKAY;
       s_axi_rdata   <= '0;
     end else begin
-      clk_ready <= clk_rst_n;
       case (state)
 
         // Write first when both directions are valid
