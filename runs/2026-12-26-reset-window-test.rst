@@ -46,8 +46,8 @@ reset one ``reg_clk`` cycle late. An access raised after the first edge is
 chosen at the second edge from the stale ``clk_ready``, its ready rises
 after that edge, and it is accepted at the third edge. The mend reads the
 synchronized reset as data (``assign clk_ready = clk_rst_n``) and removes
-the register. It was applied to the working tree for the second run only
-and is not part of this commit.
+the register. The runs with the mend applied it to the working tree, before
+it was committed.
 
 Runs
 ====

@@ -69,6 +69,7 @@ proc as_cover {command args} {
 }
 
 source $::env(FASTROUTE_TCL)
+as_cover antenna_count_diodes
 remove_fillers
 as_cover global_route -start_incremental
 
@@ -446,6 +447,12 @@ puts "eco: $heavy nets above [expr {round(100 * $cap_share)}]% of their driver's
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.03
 
+# Diodes that the buffering moved to new nets
+antenna_record_start eco
+foreach net [drop_unnamed_diodes] {
+    dict set changed [$net getName] $net
+}
+
 detailed_placement
 check_placement
 
@@ -483,7 +490,6 @@ foreach net [$block getNets] {
 set route_arguments [list -verbose 1 -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt]
 detailed_route {*}$route_arguments
 
-antenna_record_start eco
 antenna_repair eco eco_route $route_arguments
 
 # ============================================================================
@@ -744,12 +750,7 @@ for {set round 1} {$round <= 3} {incr round} {
     detailed_route {*}$route_arguments
     antenna_repair eco eco_round_$round $route_arguments
 }
-# A repair that buffers a net can leave a diode on a new net that no check
-# named. Those diodes are removed and their nets routed again. A net that
-# the check then finds over the ratio gets a diode beside each of its gates
-# here, recorded as the repair's are, because the antenna repair stops on
-# a database that lost diodes in the same session (signal 11 in
-# setDiodeLoc).
+# Diodes that the routed rounds' buffering moved to new nets
 proc reroute {nets} {
     as_cover global_route -start_incremental
     foreach net $nets {
@@ -765,46 +766,7 @@ proc reroute {nets} {
 set dropped [drop_unnamed_diodes]
 if {[llength $dropped]} {
     reroute $dropped
-    set over [antenna_violations $::env(REPORTS_DIR)/5_4_eco_antennas_dropped.log]
-    if {[llength $over]} {
-        set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
-        set nets_record [open $::env(RESULTS_DIR)/antenna_eco_nets.tsv a]
-        set diodes_record [open $::env(RESULTS_DIR)/antenna_eco_diodes.tsv a]
-        set locked {}
-        foreach inst [$block getInsts] {
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-                lappend locked $inst
-            }
-        }
-        set index 0
-        set nets {}
-        foreach name $over {
-            set net [$block findNet $name]
-            puts $nets_record "eco_final\t1\t$name"
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
-                set diode [odb::dbInst_create $block $diode_master eco_diode_$index]
-                lassign [$iterm getAvgXY] found x y
-                $diode setLocation $x $y
-                $diode setPlacementStatus PLACED
-                [$diode findITerm A] connect $net
-                puts $diodes_record "eco_final\t1\teco_diode_$index\t$name"
-                incr index
-            }
-            lappend nets $net
-        }
-        close $nets_record
-        close $diodes_record
-        global_connect
-        detailed_placement
-        foreach inst $locked {
-            $inst setPlacementStatus PLACED
-        }
-        check_placement
-        puts "eco: $index diodes placed beside the gates of [llength $over] nets over the ratio"
-        reroute $nets
-    }
+    antenna_repair eco eco_final $route_arguments
 }
 set left [antenna_violations $::env(REPORTS_DIR)/5_4_eco_antennas.log]
 set channel [open $::env(RESULTS_DIR)/antenna_eco_nets.tsv a]

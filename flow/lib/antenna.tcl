@@ -78,9 +78,18 @@ proc antenna_record_start {step} {
     }
 }
 
+# The antenna repair numbers its diodes ANTENNA_n from the first free n at
+# its first call in a session, and stops at the first name that is taken
+# (signal 11 in setDiodeLoc). A session that removes diodes therefore calls
+# it once before any removal, with no iteration, to fix the count above
+# every diode's number.
+proc antenna_count_diodes {} {
+    repair_antennas -iterations 0
+}
+
 # A repair that buffers a net can leave a diode on a new net that no check
-# named. Such diodes are removed ahead of the next routing, whose own check
-# and repair judge the new net. Returns the nets that lost a diode.
+# named. Such diodes are removed, with the wire of their net, and the nets
+# are returned to be routed again.
 proc drop_unnamed_diodes {} {
     set named {}
     foreach step {route eco} {
@@ -105,6 +114,10 @@ proc drop_unnamed_diodes {} {
         if {$net ne "NULL" && [dict exists $named [$net getName]]} continue
         if {$net ne "NULL"} {
             lappend nets $net
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
         }
         odb::dbInst_destroy $inst
     }
