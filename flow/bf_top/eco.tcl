@@ -187,13 +187,17 @@ puts "eco: $port_buffers input ports buffered"
 # path; in the shift mode flat timing at the fast corner read a hold of
 # -14 ps at u_rst_sync.u_sync.stage1 against the registers' mean arrival
 # (release run of 2026-12-24).
-# Each data pin that a reset pin reaches without a register between gets a
-# delay cell in front of it. The release of the reset comes a fraction of
-# a nanosecond later, against a budget of a whole clock period.
+# The first stage of each synchronizer gets a delay cell in front of its
+# data pin. The release of the reset comes a fraction of a nanosecond
+# later, against a budget of a whole clock period. The register bus's
+# data pins that the reset pins reach through the synchronizers' test
+# bypass lie behind the whole reset tree and get none. Flat timing checks
+# their hold in the shift mode.
 set held 0
 foreach port {rst_n reg_rst_n} {
     foreach pin [get_fanout -from [get_ports $port] -endpoints_only -flat] {
         if {[get_property $pin lib_pin_name] ne "D"} continue
+        if {![string match {u_*rst_sync.u_sync.stage1*} [get_full_name $pin]]} continue
         set data [sta::sta_to_db_pin $pin]
         set flop [$data getInst]
         set net  [$data getNet]
@@ -212,8 +216,8 @@ foreach port {rst_n reg_rst_n} {
         incr held
     }
 }
-if {$held == 0 || $held > 8} {
-    error "eco: $held data pins reached from the reset pins; expected one for each synchronizer"
+if {$held != 2} {
+    error "eco: $held synchronizer stages reached from the reset pins; expected one for each synchronizer"
 }
 global_connect
 
