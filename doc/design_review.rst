@@ -658,3 +658,24 @@ reading gave the findings in the following table.
      - The ECO removes such diodes at its end, and a net then over the ratio gets the ECO's own diodes beside its gates. A last repair in a session of its own stopped with signal 11 as well.
      - ``make check-ties-diodes-bf_top``, sign-off ``antenna``
      - open: one net (``net6795``) over the ratio in the development build
+
+Release 1.3's register bus was found after its sign-off to accept an
+access at the third ``reg_clk`` edge after a fall of ``rst_n``. The finding
+is given in the following table.
+
+.. list-table:: Finding after release 1.3
+   :header-rows: 1
+   :widths: 6 30 8 28 28 8
+
+   * - Ref
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - K1
+     - ``rst_n`` falls alone, and a read or write is raised just after the next ``reg_clk`` edge. The bus decided from a ``reg_clk`` register of the synchronized ``clk`` reset, raised the ready at the second edge and accepted at the third, outside the window of ports and registers, section 5.
+     - serious
+     - The bus reads the synchronized ``clk`` reset as data when it raises a ready, starts a table handshake or ends a table access with SLVERR.
+     - ``rst_clk`` (eight trials, both alignments of the fall with ``reg_clk``, register and table, read and write) and the bench's AXI monitor, which requires the readies to be 0 from the third ``reg_clk`` edge after a fall of either reset.
+     - passed

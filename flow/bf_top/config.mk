@@ -143,6 +143,12 @@ export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export POST_DETAIL_ROUTE_TCL        = $(BLOCK_DIR)/detail_route.tcl
 
+# Half the kit's cumulative antenna ratios in the flow's check and repair,
+# for the macro metal and gate shapes that it cannot see (antenna.tcl).
+# At half, the first layout of the register bus repair named 122 nets,
+# among them the three that make antenna-strict found over its allowance.
+export ANTENNA_CAR_SHARE            = 0.5
+
 # ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------

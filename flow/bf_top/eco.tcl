@@ -328,6 +328,32 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Clock slew at the registers
+# The tree builder can leave an inner net of sg13g2_buf_4 on registers
+# 400 um apart: on the first layout of the register bus repair the tap of
+# lanes 2 and 3 gave 0.32 ns at the slow corner and 0.20 ns at the typical
+# one, against sign-off's 0.15 ns there. The driver of a register clock
+# pin above 0.20 ns at the slow corner gets the next larger buffer, twice
+# at most.
+set clock_slew 0.20
+set larger {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+for {set pass 0} {$pass < 2} {incr pass} {
+    set drivers {}
+    foreach pin [get_pins -hierarchical */CLK] {
+        if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) <= $clock_slew} continue
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {[dict exists $larger [[$inst getMaster] getName]]} {
+            dict set drivers [$inst getName] [dict get $larger [[$inst getMaster] getName]]
+        }
+    }
+    dict for {name cell} $drivers {
+        replace_cell [get_cells $name] $cell
+        puts "eco: clock driver $name made $cell for the slew at its registers"
+    }
+}
+
 repair_design -slew_margin 10 -cap_margin 10
 
 # The repair leaves SRAM inputs over their own slew limit (0.595 ns at the

@@ -33,8 +33,32 @@ proc diode_names {} {
     return $names
 }
 
+# The flow's check sees neither the metal inside a macro that joins a net
+# to its gates nor the gate shapes that the kit's deck measures on the
+# merged layout. On the first layout of the register bus repair that deck
+# (make antenna-strict) read 295 where this check read 159 (a flop input
+# on a sample buffer output), and 224 for 177 (a tile's scan input). With
+# ANTENNA_CAR_SHARE set, the check and repair below hold every gate to
+# that share of the kit's cumulative ratios, which are put back after.
+proc antenna_share {share} {
+    set rules {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {![$layer hasDefaultAntennaRule]} continue
+        set rule [$layer getDefaultAntennaRule]
+        if {[$rule getCAR] > 0} {
+            lappend rules $rule [$rule getCAR]
+            $rule setCAR [expr {$share * [$rule getCAR]}]
+        }
+    }
+    return $rules
+}
+
 proc antenna_repair {step label route_arguments {rounds 3}} {
     set record $::env(RESULTS_DIR)/antenna_$step
+    set kit_rules {}
+    if {[info exists ::env(ANTENNA_CAR_SHARE)]} {
+        set kit_rules [antenna_share $::env(ANTENNA_CAR_SHARE)]
+    }
     for {set round 1} {$round <= $rounds + 1} {incr round} {
         set nets [antenna_violations $::env(REPORTS_DIR)/antenna_${label}_$round.log]
         puts "antenna: $label round $round, [llength $nets] nets over the ratio"
@@ -68,6 +92,9 @@ proc antenna_repair {step label route_arguments {rounds 3}} {
         puts $channel "$label\tleft\t$net"
     }
     close $channel
+    foreach {rule ratio} $kit_rules {
+        $rule setCAR $ratio
+    }
     return [llength $nets]
 }
 
