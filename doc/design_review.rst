@@ -585,19 +585,19 @@ reading gave the findings in the following table.
      - serious
      - They are written to the record as ``left``, and the diode check fails on them after the level's last repair.
      - ``make check-ties-diodes-LEVEL``
-     - fixed. The top's route step left 1 net as ``left``, which the ECO repaired
+     - fixed. The top's route step left nets as ``left`` in the first layouts and in the release run of 1.4, and the ECO repaired them
    * - H6
      - The diode check compared only the recorded net, not the diode's net in the final database.
      - serious
      - A diode whose present net no check named fails, and a fourth bad input moves a diode to another net.
      - ``make check-ties-diodes-bad``
-     - fixed: the first top had 9 such diodes, and the ECO now removes them before it routes
+     - fixed: the first top had 9 such diodes. The ECO removes them before its routing and at its end, and the check passed in the release run of 1.4
    * - H7
      - The tile's abstract gave outputs a diffusion area on the pin layer, while the tile may join its driver only on a higher layer, and gives no metal area of the tile's own wires.
      - serious
      - Outputs and inputs get no diffusion area, so the top counts the gates that a tile output drives as unprotected. Inputs keep the gate area. The tile's own wire on an input net is not counted at the top.
      - ``make antenna-strict`` on the merged top
-     - failed: ``make antenna-strict`` on the top of the development build marks one net over the ratio and gates at four places at 217 to 220 (``signoff/pending``)
+     - passed in the release run of 1.4 (worst gate 218.86 against 220), with the top's check at half the kit's cumulative ratios for the tile's own wire and the SRAMs' metal (the first layout with the bus repair found a gate behind a tile input at 224)
    * - H8
      - The antenna repair after detailed routing runs the global router with the tiles as blocks, and about 126 nets reach it at the top instead of 19.
      - minor
@@ -655,9 +655,9 @@ reading gave the findings in the following table.
    * - H17
      - Found in the first layouts, not by the reading: the ECO's slew, capacitance and fanout repair moved 11 diodes onto new nets, and the antenna repair stopped with signal 11 on a database that had lost diodes in the same session.
      - serious
-     - The ECO removes such diodes at its end, and a net then over the ratio gets the ECO's own diodes beside its gates. A last repair in a session of its own stopped with signal 11 as well.
-     - ``make check-ties-diodes-bf_top``, sign-off ``antenna``
-     - open: one net (``net6795``) over the ratio in the development build
+     - The repair names its diodes ``ANTENNA_n`` from the first free n at its first call in a session, and stops when a later name is taken, which follows once a diode below the highest number is removed. The ECO calls it once with no iteration before it removes any diode, removes moved diodes with their nets' wires, and lets the repair place what the routed check then asks for.
+     - ``make check-ties-diodes-bf_top``, sign-off ``antenna``, ``make antenna-strict``
+     - see runs
 
 Release 1.3's register bus was found after its sign-off to accept an
 access at the third ``reg_clk`` edge after a fall of ``rst_n``. The finding

@@ -134,6 +134,8 @@ bf_tile    1.5%        0.085% (1.02 mV)    Release run at dfaf387, tile sign-off
 bf_top     1.5%        0.55% (6.6 mV)      Release run at dfaf387, top sign-off
 bf_tile    1.5%        0.071% (0.85 mV)    Release run of 1.3, tile sign-off
 bf_top     1.5%        0.53% (6.3 mV)      Release run of 1.3, top sign-off
+bf_tile    1.5%        0.064% (0.77 mV)    Release run of 1.4, tile sign-off
+bf_top     1.5%        0.42% (5.1 mV)      Release run of 1.4, top sign-off
 =========  ==========  ==================  ===================================================
 
 4. Clocks
@@ -158,17 +160,17 @@ table, from the pin to the registers of all levels.
 ========================================  ===========  ===========  ==========
 Figure                                    Slow         Fast         Limit
 ========================================  ===========  ===========  ==========
-Latest insertion, ``clk``                 3.497 ns     1.431 ns     5.1 ns
-Mean insertion, all ``clk`` registers     3.146 ns     1.294 ns     none
-Mean insertion, top's ``clk`` registers   3.210 ns     1.330 ns     none
-Mean insertion, ``reg_clk`` registers     3.274 ns     1.349 ns     none
-Port registers of ``clk``                 3.118 to     1.289 to     none
-                                          3.272 ns     1.355 ns
-Skew, all ``clk`` registers               0.450 ns     0.173 ns     0.6 ns
+Latest insertion, ``clk``                 3.573 ns     1.446 ns     5.1 ns
+Mean insertion, all ``clk`` registers     3.236 ns     1.314 ns     none
+Mean insertion, top's ``clk`` registers   3.269 ns     1.331 ns     none
+Mean insertion, ``reg_clk`` registers     3.251 ns     1.333 ns     none
+Port registers of ``clk``                 3.161 to     1.288 to     none
+                                          3.371 ns     1.345 ns
+Skew, all ``clk`` registers               0.473 ns     0.166 ns     0.6 ns
 ========================================  ===========  ===========  ==========
 
-The figures come from the flat timing check of the release run of 1.3
-(runs, 2026-12-25-release-1.3), and the port registers' range is the mean
+The figures come from the flat timing check of the release run of 1.4
+(runs, 2026-12-26-release-1.4), and the port registers' range is the mean
 of all registers plus the least and greatest offsets that the same run
 lists for them. The port budgets count from the clock arrival at a register
 near the mean of the top's own registers in the constraints. The chip
@@ -209,8 +211,8 @@ synchronizers and opens every clock gate, and ``scan_en`` = 1 selects shift.
 In functional operation the chip holds both at 0. Shift runs at 25 MHz on
 both clock pins, and every flip-flop shifts on the rising edge of its pin.
 Every chain stays within one clock domain and none is inverted. The chains
-of release 1.3, whose lengths equal those of release 1.1, are given in the
-following table.
+of release 1.4 are given in the following table. The register bus chain
+holds one flop less than in releases 1.1 to 1.3.
 
 =====================  ===========  ===============  =====================================
 ``scan_in[n]``,        Clock        Flip-flops       Path
@@ -218,7 +220,7 @@ following table.
 =====================  ===========  ===============  =====================================
 n = 0 to 15            ``clk``      474 or 475       tile n/4, its chain n mod 4
 n = 16 to 20           ``clk``      330 or 331       top registers by location
-n = 21                 ``reg_clk``  260              register bus
+n = 21                 ``reg_clk``  259              register bus
 =====================  ===========  ===============  =====================================
 
 The longest chain loads in 475 cycles, 19.0 us at 25 MHz. The shift
@@ -322,7 +324,7 @@ combinational spares and the ties are ``dont_touch`` in the databases. A
 change that uses a spare gate breaks its input from the tie and joins its
 output in metal. Every level's list of spares (instance, cell, location,
 tied inputs with the net of each tie) is in the hand-off as
-``LEVEL_spares.txt`` (section 8.1). Every spare of release 1.3 is free.
+``LEVEL_spares.txt`` (section 8.1). Every spare of release 1.4 is free.
 
 8. Hand-off views
 =================
@@ -541,8 +543,9 @@ The views leave out the following, which the chip must allow for.
   checked there. The kit's main deck on the merged GDS, with the tiles' and
   the SRAMs' whole layouts in place (``make drc-flat``), found 100 markers
   where the sample buffer SRAMs of release 1.2 abut (section 9) and
-  none on release 1.3 beyond the 8 that the table SRAM's layout gives alone
-  (Release run of 1.3). Density was checked at neither level.
+  none on releases 1.3 and 1.4 beyond the 8 that the table SRAM's layout
+  gives alone (release runs of 1.3 and 1.4). Density was checked at neither
+  level.
 * Each level's SPEF covers its own nets. The tiles' parasitics are in the
   tile's SPEF, to be read once for each of ``u_tile0`` to ``u_tile3``.
   The slow and fast SPEFs hold the scaled capacitance only in their
@@ -568,14 +571,15 @@ layout will report the markers. Release 1.3 parts each pair by 2.10 um
 the 8 that the table SRAM's own layout gives alone (Release run of 1.3),
 as two SRAMs 2.10 um apart give none (``make drc-flat-bad``).
 
-One miss is open in release 1.3. The kit's extra rules on the merged GDS
-(``make drc-extra``) give 6 markers of M2.c1 (Metal2 endcap enclosure of
-Via1, 0.05 um) inside the row decoder cell ``RM_IHPSG13_2P_ROWDEC6`` of the
-sample buffer SRAMs. The SRAM alone gives none in either orientation, and
-no shape of the top's own lies within 0.6 um of them, so their cause is not
-known (Release run of 1.3). The chip's DRC with the extra rules may report
-them. No other check of either level's sign-off and no other check of the
-project's own is open in the release run of 1.3.
+One miss is open in releases 1.3 and 1.4. The kit's extra rules on the
+merged GDS (``make drc-extra``) give 6 markers of M2.c1 (Metal2 endcap
+enclosure of Via1, 0.05 um) inside the row decoder cell
+``RM_IHPSG13_2P_ROWDEC6`` of the sample buffer SRAMs. The deck's flat mode
+gives none there, and deep mode gives 0 to 6 for the same SRAM layout with
+its cell order, at a Via1 that the kit places twice, so they come from
+KLayout's deep mode (runs, 2026-12-25-m2c1). The chip's DRC with the extra
+rules may report them. No other check of either level's sign-off and no
+other check of the project's own is open in the release run of 1.4.
 
 10. Release 1.2
 ===============
@@ -683,16 +687,23 @@ and every port register lies within 0.126 ns of its clock's mean.
 12.1 Change
 -----------
 
-Release 1.4 recovers area and power with the function, ports, registers,
-latency and throughput of release 1.3. Its RTL, testbench and constraints
-are those of release 1.3. Every mask of both levels changes. The changes
-are the following.
+Release 1.4 recovers area and power with the ports, registers, latency
+and throughput of release 1.3, and repairs the register bus's window in a
+reset. Its constraints are those of release 1.3. Every mask of both levels
+changes. The changes are the following.
+
+* After a fall of ``rst_n`` alone the register bus accepted an access at
+  the third ``reg_clk`` edge. It now accepts none after the second edge
+  while the reset stays low (ports and registers, section 5), so a master
+  can rely on that window for both resets. The change is in ``bf_regs``,
+  at the top, and the tile's RTL is that of release 1.3.
 
 * Tie cells are shared. One tie drives up to 8 constant pins within 60 um,
   where each constant pin had a tie of its own (specification, section
   10.9).
 * Antenna diodes stand only on nets that the antenna check of the detailed
-  routes found over the ratio.
+  routes found over the ratio, at the top over half the kit's cumulative
+  ratios.
 * The top's local clock trees are built from ``sg13g2_buf_4`` and
   ``sg13g2_buf_8`` in place of ``sg13g2_buf_16``, and its repair after
   placement no longer pads hold on ideal clocks.
@@ -719,23 +730,21 @@ stitched anew.
 12.3 Figures
 ------------
 
-The development run of 1.4 (runs, 2026-12-25-release-1.4-first) gives the
-figures in the following table against the release run of 1.3.
+The release run of 1.4 (runs, 2026-12-26-release-1.4) gives the figures in
+the following table against the release run of 1.3.
 
 ==============================  ==========  ==========  ==========  ==========
-Figure                          Tile 1.3    Tile 1.4    Top 1.3     Top 1.4   
+Figure                          Tile 1.3    Tile 1.4    Top 1.3     Top 1.4
 ==============================  ==========  ==========  ==========  ==========
-Placed cells                    13,974      12,459      14,021      8,230
-Cell area (um2)                 236,485     224,625     246,448     192,829
-Power, tiles included           9.24 mW     8.62 mW     77.00 mW    65.88 mW
-Clock tree power                2.89 mW     2.27 mW     22.28 mW    13.72 mW
-Setup slack, slow corner        +0.318 ns   +0.038 ns   +0.565 ns   +0.317 ns
-Hold slack, fast corner         +0.054 ns   +0.048 ns   +0.019 ns   +0.004 ns
-Static IR drop                  0.071%      0.064%      0.53%       0.36%
-Clock latency, slow corner      1.38 ns     1.42 ns     3.27 ns     3.26 ns
+Placed cells                    13,974      12,459      14,021      8,603
+Cell area (um2)                 236,485     224,625     246,448     196,859
+Power, tiles included           9.24 mW     8.62 mW     77.00 mW    66.31 mW
+Clock tree power                2.89 mW     2.27 mW     22.28 mW    14.18 mW
+Setup slack, slow corner        +0.318 ns   +0.038 ns   +0.565 ns   +0.400 ns
+Hold slack, fast corner         +0.054 ns   +0.048 ns   +0.019 ns   +0.013 ns
+Static IR drop                  0.071%      0.064%      0.53%       0.42%
+Clock latency, slow corner      1.38 ns     1.42 ns     3.27 ns     3.27 ns
 ==============================  ==========  ==========  ==========  ==========
 
-The tile signs off. The top does not: one net stays over the antenna
-ratio (section 9 and the README's known weaknesses). The timing models of
-the top are those of this development build, and the hand-off was not
-written from it.
+Both levels sign off, and the hand-off views of section 8 are written from
+this run.

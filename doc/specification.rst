@@ -874,9 +874,12 @@ Antenna diodes are placed after detailed routing. The antenna check of the
 routed layout names the nets over the kit's ratio, the repair places
 diodes beside their gates, and the detailed router routes again, for up to
 three rounds (``flow/lib/antenna.tcl``). The top's ECO stage repeats this
-after each of its routing rounds. A diode that the ECO's buffering moves
-to a new net is removed, and the routed check and repair then judge that
-net. Each round writes the nets that its
+after each of its routing rounds. At the top the check and the repair hold
+every gate to half the kit's cumulative ratios, because they see neither
+the metal inside the macros that joins a net to its gates nor the gate
+shapes that the kit's deck measures on the merged layout. A diode that the
+ECO's buffering moves to a new net is removed, and the routed check and
+repair then judge that net. Each round writes the nets that its
 check named and the diodes that its repair placed to the results folder
 (``antenna_route_*.tsv`` and ``antenna_eco_*.tsv``), which the check above
 reads. ``make antenna-strict`` judges the merged top GDS with the tiles'

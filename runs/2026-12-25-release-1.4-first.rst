@@ -183,7 +183,8 @@ and sign-off's routing checks found no open, and LVS passed.
 
 P4 at sign-off gave ``SIGNOFF FAIL`` with 30 checks passed and one
 failed, ``antenna`` (``net6795``). Its figures against release 1.3 and its
-classes are given in the following table (``runs/power-1.4/bf_top.rst``).
+classes are given in the following table, from P4's sign-off power table
+(``runs/power-1.4/bf_top.rst`` now holds the release run's).
 
 ==========================  =========  =========
 Figure                      1.3        P4

@@ -86,6 +86,10 @@ Date        Run                              Stage       WNS (ns)  TNS (ns)  Hol
 2026-12-25  bf_top 1.4 on T1 (P1)            final       +0.318    0.00      +0.024    0         0      194,603
 2026-12-25  bf_tile 1.4, margin 0.35 (T2)    final       +0.038    0.00      +0.048    0         0      224,625
 2026-12-25  bf_top 1.4 on T2 (P4)            final       +0.317    0.00      +0.004    0         0      192,829
+2026-12-26  bf_top, bus reset repair (D2)    final       +0.660    0.00      +0.033    0         0      195,030
+2026-12-26  bf_top, ECO of D2 (D3)           final       +0.759    0.00      +0.036    0         0      197,140
+2026-12-26  bf_tile, release 1.4             final       +0.038    0.00      +0.048    0         0      224,625
+2026-12-26  bf_top, release 1.4              final       +0.400    0.00      +0.013    0         0      196,859
 ==========  ===============================  ==========  ========  ========  ========  ========  =====  ============
 
 The last two bf_tile rows and the routed bf_top row give sign-off figures
@@ -132,4 +136,7 @@ The correlation of the flow's global route with sign-off on release 1.3,
 which sets the margins of release 1.4, is in ``2026-12-25-correlation.rst``,
 the cause of the extra rules' M2.c1 markers in ``2026-12-25-m2c1.rst``, and
 the first layouts of release 1.4 (T1, P1, T2 and the top's ECO trials P2 to
-P4) in ``2026-12-25-release-1.4-first.rst``, with sign-off figures.
+P4) in ``2026-12-25-release-1.4-first.rst``, with sign-off figures. The
+reset window trials of the bench are in ``2026-12-26-reset-window-test.rst``,
+and the layouts D1 to D3 and the release run of 1.4 in
+``2026-12-26-release-1.4.rst``, with sign-off figures.

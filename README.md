@@ -13,51 +13,68 @@ cycle. The block has two levels: the tile `bf_tile`, hardened once and placed
 four times, and the top `bf_top` with the tiles, ten SRAM macros, the
 sequencer, the AXI4-Lite register bus and the output collector.
 
-![bf_top of release 1.3 after routing](runs/bf_top-1.3.png)
+![bf_top of release 1.4 after routing](runs/bf_top-1.4.png)
 
-The picture shows the routed `bf_top` of release 1.3 (2,500 x 1,250 um,
+The picture shows the routed `bf_top` of release 1.4 (2,500 x 1,250 um,
 fill cells included): the eight sample buffers in pairs along the north,
 the four tiles, the two delay tables in the south band, and the 20 spare
 clusters as red squares, drawn by `scripts/layout_picture.py` from the
-final database of the release run (`runs/2026-12-25-release-1.3.rst`).
-The 2.10 um between the buffers of each pair is below the picture's
-resolution; `runs/bf_top-1.3-pair.png` shows one pair's gap.
+final database of the release run (`runs/2026-12-26-release-1.4.rst`). The
+tiles are drawn by their outline. The 2.10 um between the buffers of each
+pair is below the picture's resolution; `runs/bf_top-1.3-pair.png` shows
+one pair's gap in release 1.3, whose macros stand at the same places.
 
-**Release 1.4 is in progress and not signed off.** It recovers area and
-power at both levels with the RTL, testbench, constraints, ports and pins
-of release 1.3: tie cells are shared (up to 8 constant pins a tie), antenna
-diodes go only on nets that the check of the detailed routes finds over the
-ratio, the top's local clock trees use `sg13g2_buf_4` and `sg13g2_buf_8`
-in place of `sg13g2_buf_16`, the repair margins follow a measured
-correlation of the flow against sign-off (`runs/2026-12-25-correlation.rst`),
-and the tile's outline shrinks to 579.36 x 612.36 um at 58% start
-utilization (specification, sections 10.2 and 10.9). A development build
-of the working tree gave the figures in the following table
-(`runs/2026-12-25-release-1.4-first.rst`). `make signoff` and
-`make handoff` from a clean checkout and `signoff run --release` have not
-been run for it, so release 1.3 stays the signed-off design.
+**Release 1.4 is the design at commit `c32d8b0` and is signed off at both
+levels** (`runs/2026-12-26-release-1.4.rst`). It recovers area and power
+and repairs the register bus's window in a reset. After a fall of `rst_n`
+alone, the bus of release 1.3 accepted an access at the third `reg_clk`
+edge. It now accepts none after the second edge while either reset stays
+low (interface, section 5), and the bench's `rst_clk` run and its AXI
+monitor check that window. The change is in `rtl/bf_regs.sv`, at the top,
+and the tile's RTL is that of release 1.3. Tie cells are shared (up to 8
+constant pins a tie), antenna diodes go only on nets that the check of the
+detailed routes names (at the top over half the kit's cumulative ratios),
+the top's local clock trees use `sg13g2_buf_4` and `sg13g2_buf_8` in place
+of `sg13g2_buf_16`, the repair margins follow a measured correlation of the
+flow against sign-off (`runs/2026-12-25-correlation.rst`), and the tile's
+outline shrinks to 579.36 x 612.36 um at 58% start utilization
+(specification, sections 10.2 and 10.9). The top's ECO gives a clock
+driver the next larger buffer where its registers' clock slew comes out
+high. The outline, pins and pin order of the top are those of releases 1.2
+and 1.3.
 
-| Figure | bf_tile 1.3 | bf_tile 1.4 (T2) | bf_top 1.3 | bf_top 1.4 (P4) | Goal of 1.4 |
+A clean clone of `c32d8b0` with an empty build folder ran `make signoff`
+(`SIGNOFF_RECORD=1`, since the figures differ from release 1.3's), which
+built both levels from the RTL, signed them off and ran every check of the
+project's own. All 40 steps passed, and it exited with 0 in 108 minutes.
+`bf_tile` gave `SIGNOFF PASS` with 29 checks and `bf_top` with 31, `frozen`
+against release 1.2 among them. The figures were then committed
+(`6d57879`, whose design files equal those of `c32d8b0`), and on the same
+build `make handoff` ran again (its manifest names `6d57879`) and
+`signoff run --release` gave `SIGNOFF PASS` at both levels (30 and 32
+checks, `record` included). The goals on area, power and slack are met at both levels.
+`make antenna-strict` passes with its worst gate at 218.86 against the
+allowance of 220. The kit's extra rules on the merged top (`make
+drc-extra`, run once on this release) give the same 6 markers of M2.c1
+inside the sample buffer SRAMs as on release 1.3, which the deck's flat
+mode does not give (`runs/2026-12-25-m2c1.rst`); `signoff/pending` lists
+them, and they stay open (known weaknesses).
+
+The following table gives the figures of the release run against release
+1.3 and the goals of release 1.4.
+
+| Figure | bf_tile 1.3 | bf_tile 1.4 | bf_top 1.3 | bf_top 1.4 | Goal of 1.4 |
 |---|---|---|---|---|---|
-| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` (29 checks) | `SIGNOFF PASS` | not signed off: `antenna` fails on one net (`signoff/pending`) | `SIGNOFF PASS` |
-| Placed cells | 13,974 | 12,459 | 14,021 | 8,230 | |
-| Cell area | 236,485 um2 | 224,625 um2 | 246,448 um2 | 192,829 um2 | tile 227,000, top 205,000 |
-| Power | 9.24 mW | 8.62 mW | 77.00 mW | 65.88 mW (own 31.42 mW) | tile 9.24, top 68.0 |
-| Clock tree power | 2.89 mW | 2.27 mW | 22.28 mW | 13.72 mW | |
-| Ties (spares' apart), diodes | 1,856, 4 | 306, 3 | 3,071, 3,238 | 658, 276 | |
-| Setup, slow corner | +0.318 ns | +0.038 ns | +0.565 ns | +0.317 ns | at least 0 |
-| Hold, fast corner | +0.054 ns | +0.048 ns | +0.019 ns | +0.004 ns | at least 0 |
-| Static IR drop | 0.071% | 0.064% | 0.53% | 0.36% | as in 1.3 |
+| Sign-off | `SIGNOFF PASS` | `SIGNOFF PASS` (29 checks) | `SIGNOFF PASS` | `SIGNOFF PASS` (31 checks) | `SIGNOFF PASS` |
+| Placed cells | 13,974 | 12,459 | 14,021 | 8,603 | |
+| Cell area | 236,485 um2 | 224,625 um2 | 246,448 um2 | 196,859 um2 | tile 227,000, top 205,000 |
+| Power | 9.24 mW | 8.62 mW | 77.00 mW | 66.31 mW (tiles included) | tile 9.24, top 68.0 |
+| Clock tree power | 2.89 mW | 2.27 mW | 22.28 mW | 14.18 mW | |
+| Ties (spares' apart), diodes | 1,856, 4 | 306, 3 | 3,071, 3,238 | 653, 525 | |
+| Setup, slow corner | +0.318 ns | +0.038 ns | +0.565 ns | +0.400 ns | at least 0 |
+| Hold, fast corner | +0.054 ns | +0.048 ns | +0.019 ns | +0.013 ns | at least 0 |
+| Static IR drop | 0.071% | 0.064% | 0.53% | 0.42% | as in 1.3 |
 | Outline | 579.36 x 646.38 um | 579.36 x 612.36 um | 2,500 x 1,250 um | 2,500 x 1,250 um (frozen) | tile 354,777 um2 |
-
-The goals on area and power are met at both levels. The top is not signed
-off: its `antenna` check fails on one net (`net6795`, ratio 394.8 against
-200), which `make check-ties-diodes-bf_top` reports too, and `make
-antenna-strict` finds that net and gates at four more places at ratios of
-217 to 220.02 (the last above the allowance of 220), where release 1.3
-had diodes on every gate of a long net. The tile's setup slack is
-+0.038 ns. These stay in `signoff/pending` and are the next work, with the
-release run of 1.4.
 
 **Release 1.3** respins every mask of both levels. It is built by the full
 flow from the RTL, which now carries the symmetric saturation of release
@@ -119,45 +136,47 @@ The earlier release run at `a19e14c` (`runs/2026-12-24-release.rst`) was
 not signed off. `make signoff` at a release's commit, from a clean clone
 with an empty build folder, rebuilds that release.
 
-**RTL freeze.** The files in `rtl/` changed once since commit `42eefc0`:
+**RTL freeze.** The files in `rtl/` changed twice since commit `42eefc0`:
 commit `9c2feab` makes the subarray's saturation symmetric, the
-specification change of release 1.2. An RTL change needs a reason from a
-report, a review or a failing test. The
-outline is a die of 2,500 x 1,250 um (3,125,000 um2) with tiles of
-579.36 x 646.38 um (374,487 um2), held by the goals on `die_area_um2` in
-the limits.
+specification change of release 1.2, and commit `2116cc7` makes the
+register bus read the synchronized `clk` reset as data, after the bench's
+reset window trials failed on it (`runs/2026-12-26-reset-window-test.rst`).
+An RTL change needs a reason from a report, a review or a failing test.
+The outline is a die of 2,500 x 1,250 um (3,125,000 um2) with tiles of
+579.36 x 612.36 um (354,777 um2) from release 1.4, held by the goals on
+`die_area_um2` in the limits and in `signoff/bf_tile.toml`.
 
 ## Targets and results
 
 The following table gives each target of the specification against the
-figure of the release run of 1.3 (`runs/2026-12-25-release-1.3.rst`), with
-the check that gave it. Top figures rest
-on the tile's timing views, and the flat figures on both levels' extracted
-netlists.
+figure of the release run of 1.4 (`runs/2026-12-26-release-1.4.rst`), with
+the check that gave it. Top figures rest on the tile's timing views, and
+the flat figures on both levels' extracted netlists.
 
 | Target | Required | Measured | Check |
 |---|---|---|---|
 | Sign-off, both levels | `SIGNOFF PASS` | tile: `SIGNOFF PASS` (29 checks); top: `SIGNOFF PASS` (31 checks), `frozen` against release 1.2 included | `signoff run` |
-| Core clock, slow corner with 5% OCV | 7.1428 ns, WNS >= 0 | tile +0.318 ns; top +0.565 ns; flat +0.351 ns | sign-off `slack`, `make flat-timing` |
-| Hold, fast corner | >= 0 | tile +0.054 ns; top +0.019 ns; flat +0.019 ns in the functional and +0.020 ns in the shift mode | as above |
+| Core clock, slow corner with 5% OCV | 7.1428 ns, WNS >= 0 | tile +0.038 ns; top +0.400 ns; flat +0.045 ns | sign-off `slack`, `make flat-timing` |
+| Hold, fast corner | >= 0 | tile +0.048 ns; top +0.013 ns; flat +0.014 ns in the functional and +0.013 ns in the shift mode | as above |
 | Throughput | one sum every 2 cycles | 2.0 cycles per sum | sign-off bench, figure `bench_cycles_per_sum` |
-| Latency, buffer read to output | at most 13 cycles | 8 cycles at most over 45,098 sums in 11 runs | `make latency` (matched in the model's order) |
+| Latency, buffer read to output | at most 13 cycles | 8 cycles at most over 45,106 sums in 11 runs | `make latency` (matched in the model's order) |
 | Sample valid to effect | at most 3 cycles | 3 (buffer write at edge 3) | specification 6.1, run `test=drops` |
 | Random sample-valid drops | 200 drops, bit-exact, RTL and final netlist | pass at both levels on RTL and on the synthesized and final netlists | sign-off `bench` and `gatesim`, run `test=drops,seed=7` |
-| Cells per tile | about 15,000 (limit 30,000) | 10,672 at synthesis, 13,974 placed (320 spares included) | tile sign-off |
-| Cells at the top | about 13,000 (limit 26,000) | 3,912 at synthesis, 14,021 placed without fill (14 macros, the antenna diodes, the ties and 320 spares included) | top sign-off |
+| Bus accesses in a reset | none after the second `reg_clk` edge that follows a fall of either reset | none, in 8 trials after an `rst_n` fall and in every run under the AXI monitor | sign-off bench, run `test=rst_clk` |
+| Cells per tile | about 15,000 (limit 30,000) | 10,672 at synthesis, 12,459 placed (320 spares included) | tile sign-off |
+| Cells at the top | about 13,000 (limit 26,000) | 3,941 at synthesis, 8,603 placed without fill (14 macros, the antenna diodes, the ties and 320 spares included) | top sign-off |
 | Outline | 2:1, long edges north and south | 2,500 x 1,250 um | `make check-floorplan-top` |
-| Tile start utilization | 58% | 58.1% at the floorplan, 65.0% final | floorplan check, tile sign-off |
+| Tile start utilization | 58% | 58.15% at the floorplan, 65.2% final | floorplan check, tile sign-off |
 | Channels between tiles | at most 40 um | 39.84 um | `make check-floorplan-top` |
 | Distance between macros | at least 1.80 um (NW.b1) | 2.10 um, between the sample buffers of each pair | `make check-floorplan-top` |
-| Clock insertion delay, flat | at most 5.1 ns | 3.497 ns (slow), 1.431 ns (fast) | `make flat-timing` |
-| Clock skew, flat | at most 0.6 ns | 0.450 ns (slow), 0.173 ns (fast) | `make flat-timing` |
-| Port registers against their clock's mean | within 0.15 ns | clk -0.028 to +0.126 ns (slow), -0.005 to +0.061 ns (fast); reg_clk -0.050 to +0.045 ns (slow), -0.022 to +0.026 ns (fast) | `make flat-timing` |
-| reg_clk mean against clk mean | within 0.3 ns | +0.129 ns (slow), +0.055 ns (fast) | `make flat-timing` |
-| Static IR drop | 1.5% per level, 3% in all | tile 0.071%, top 0.53% (VDD), 0.32% (VSS) (fed at the die edges only) | sign-off `ir` |
-| Routing, DRC, LVS, antennas | clean | tile clean; top routing, DRC, LVS and antennas pass at sign-off; `make antenna-strict` passes with no gate over the allowance; `make drc-flat` passes on the merged top; `make drc-extra` gives 6 M2.c1 markers inside the sample buffer SRAMs (open) | sign-off, `make antenna-strict` |
-| Power | none | tile 9.24 mW, top 77.00 mW (tiles included) | sign-off `power` |
-| Spare cells | about 2% of each level's placed cells | 320 per level in 20 clusters: 2.3% of the tile's 13,974 and of the top's 14,021 | `make check-floorplan`, `make check-floorplan-top` |
+| Clock insertion delay, flat | at most 5.1 ns | 3.573 ns (slow), 1.446 ns (fast) | `make flat-timing` |
+| Clock skew, flat | at most 0.6 ns | 0.473 ns (slow), 0.166 ns (fast) | `make flat-timing` |
+| Port registers against their clock's mean | within 0.15 ns | clk -0.075 to +0.135 ns (slow), -0.026 to +0.031 ns (fast); reg_clk -0.079 to +0.035 ns (slow), -0.035 to +0.014 ns (fast) | `make flat-timing` |
+| reg_clk mean against clk mean | within 0.3 ns | +0.015 ns (slow), +0.018 ns (fast) | `make flat-timing` |
+| Static IR drop | 1.5% per level, 3% in all | tile 0.064%, top 0.42% (VDD), 0.25% (VSS) (fed at the die edges only) | sign-off `ir` |
+| Routing, DRC, LVS, antennas | clean | tile clean; top routing, DRC, LVS and antennas pass at sign-off; `make antenna-strict` passes with no gate over the allowance (worst 218.86 against 220); `make drc-flat` passes on the merged top; `make drc-extra` gives 6 M2.c1 markers inside the sample buffer SRAMs (open) | sign-off, `make antenna-strict`, `make drc-flat` |
+| Power | none | tile 8.62 mW, top 66.31 mW (tiles included) | sign-off `power` |
+| Spare cells | about 2% of each level's placed cells | 320 per level in 20 clusters: 2.6% of the tile's 12,459 and 3.7% of the top's 8,603 | `make check-floorplan`, `make check-floorplan-top` |
 | Function at both levels | design, bench, coverage, mutants | pass; tile 100% lines and branches, 30 of 30 mutants and 18 of 20 control mutants; top 100% lines, 99.3% branches, 29 of 30 mutants and 18 of 20 control mutants | `make ci`, sign-off runs |
 
 `ELEMENTS` is 64. The first syntheses gave 10,509 cells per tile at 64 and
@@ -223,10 +242,12 @@ for every release of over 10,000 cells. `make drc-extra` runs the extra
 rules on the merged top GDS, outside `make signoff`, once on a release
 candidate (over an hour).
 
-Releases 1.1 and 1.2 are built by `make signoff` at their commits,
-`dfaf387` and `714f310`, from a clean clone with an empty build folder. At
-`714f310` it rebuilds release 1.1 from the RTL and then builds and signs off
-the metal change of release 1.2 in a patched copy beside the clone.
+Releases 1.1, 1.2, 1.3 and 1.4 are built by `make signoff` at their
+commits, `dfaf387`, `714f310`, `c411ff3` and `c32d8b0`, from a clean clone
+with an empty build folder. At `714f310` it rebuilds release 1.1 from the
+RTL and then builds and signs off the metal change of release 1.2 in a
+patched copy beside the clone. The patch and scripts of that change are
+kept in `eco/release-1.2/` for reference, and nothing here reads them.
 
 `make handoff` writes the GDS, LEF, Liberty at three corners (the top's
 with pin limits and leakage), both netlists, sign-off's SPEF of each
@@ -272,7 +293,7 @@ that they are not mistaken for results.
   whose final DEFs passed their sha256 check); the release run of 1.2 kept
   no copy or sha256 of its own. Only their pins, pin order, outline and
   ports are used, which the flow places by rule, not by the router.
-* Two control mutants of the tile survive in releases 1.1 to 1.3: the
+* Two control mutants of the tile survive in releases 1.1 to 1.4: the
   subarray's `done` and `sum_valid` without reset. Each differs for less
   than one cycle while the registers after it are still in reset, so no
   legal stimulus (a reset of at least 8 edges with the clocks running)
@@ -306,13 +327,19 @@ that they are not mistaken for results.
   before routing on every gate of a long net (3,238 at the top). From
   release 1.4 the antenna check of the detailed routes names the nets and
   the repair after detailed routing places the diodes (`flow/lib/antenna.tcl`).
-  The repair crashes (signal 11) on a database that lost diodes in the same
-  session, so the ECO removes the diodes that its own buffering left on new
-  nets at its end and places any diode that those nets then need itself.
-  In the development build one such net (`net6795`) stays over the ratio,
-  because the router joined those diodes above Metal2 (`signoff/pending`). The tile's abstract gives its inputs' gate area but no diffusion
-  and none of the tile's own wire on the pin's net, so `make
-  antenna-strict` on the merged GDS judges the tile's side in full.
+  The flow's check sees neither the metal inside the macros nor the gate
+  shapes that the kit's deck measures, so the top's check and repair hold
+  every gate to half the kit's cumulative ratios (`ANTENNA_CAR_SHARE`). The
+  repair's ratio margin would not do, since it applies to the partial
+  ratios alone and the kit's metal rules are cumulative. That share rests
+  on one layout, where the kit's deck read up to 1.86 times the flow's
+  ratio; `make antenna-strict` judges every release. The repair stops
+  (signal 11) when a diode below its highest number was removed before its
+  first call in a session, because it then meets a taken name, so the ECO
+  calls it once before it removes any diode. The tile's abstract gives its
+  inputs' gate area but no diffusion and none of the tile's own wire on the
+  pin's net, so `make antenna-strict` on the merged GDS judges the tile's
+  side in full.
 * The ECO stage (`flow/bf_top/eco.tcl`) routes every signal wire again,
   because the detailed router cannot read back its own wires at macro pins
   (DRT-1010). Re-extracting the routed top in the same session dropped the
@@ -331,7 +358,7 @@ that they are not mistaken for results.
   deck on the merged GDS, and found no marker in or beside the tiles
   (`runs/2026-12-25-drc-flat.rst`). Density was checked at neither level,
   since the GDS holds no fill.
-* The kit's extra rules on the merged top GDS of release 1.3 (`make
+* The kit's extra rules on the merged top GDS of releases 1.3 and 1.4 (`make
   drc-extra`) give 6 markers of M2.c1 (Metal2 endcap enclosure of Via1,
   0.05 um), all inside `RM_IHPSG13_2P_ROWDEC6` of the sample buffer SRAMs.
   The deck's flat mode gives none of them, on clips of the merged top and
@@ -339,7 +366,7 @@ that they are not mistaken for results.
   the same layout with its cell order, at a Via1 that the kit places twice,
   so they come from KLayout's deep mode (`runs/2026-12-25-m2c1.rst`).
   `make drc-extra` counts them until it confirms markers inside the kit's
-  macros by a flat run on a clip, and it was not run on release 1.4.
+  macros by a flat run on a clip. Release 1.4 gives the same 6.
   Sign-off's DRC, which runs the extra rules with the SRAMs as black
   boxes, passes.
 * Up to release 1.2 the sample buffer SRAMs abutted in pairs, one in N and
@@ -364,11 +391,18 @@ that they are not mistaken for results.
   `make table-meet`, a monitor around the testbench, because the order is
   decided inside the table port. At the ports the sign-off bench sees only
   the SLVERR or OKAY answer and the sums.
-* Every flop of the kit has a reset pin, so 1,860 tie cells (13,500 um2 per
-  tile) hold the reset pins of the flops without reset. They are counted in
-  the 58% start utilization.
+* Every flop of the kit has a reset pin, so the flops without reset hold
+  theirs through tie cells, shared from release 1.4 (306 in the tile, up
+  to 8 pins each). They are counted in the 58% start utilization.
 * The top is estimated at 13,000 cells in the requirements and synthesizes to
-  3,926.
+  3,941.
+* The 320 spare cells of each level are 2.6% of the tile's placed cells and
+  3.7% of the top's in release 1.4, against about 2% asked. The top's
+  shared ties, fewer diodes and smaller clock trees took its placed cells
+  from 14,021 to 8,603, and the spare clusters were kept as placed in
+  releases 1.2 and 1.3.
+* The tile's setup slack is +0.038 ns at sign-off and the flat top's
+  +0.045 ns. Both are met, with little in hand.
 * The flow's own reports of the top use the flow's constraints, in which
   the scan enable and test mode are free with a whole period of input
   delay, and so differ from sign-off's.
